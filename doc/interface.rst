@@ -1,0 +1,215 @@
+Tarantella-ITM interface
+========================
+
+This is the behaviour of ``itm`` at its ports and registers, as a testbench or
+the SoC sees it. ``L`` is the parameter ``LANES`` (2 by default). Lane ``k`` of a
+bus occupies bits ``[W*k+W-1 : W*k]`` for a per-lane width ``W``. Every port
+but the ring's is sampled and launched on the rising edge of ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - compute clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - compute reset, active low, asynchronous
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, active low, asynchronous
+   * - ``pix_in_valid``, ``pix_in_sof``, ``pix_in_eol``, ``pix_in_eof``
+     - in
+     - 1 each
+     - one pixel a lane; flags mark the first pair of a frame, the last pair of a line and of a frame
+   * - ``pix_in_y``, ``pix_in_cb``, ``pix_in_cr``
+     - in
+     - 10L each
+     - input pixels; Cb and Cr are offset binary around 512
+   * - ``pix_out_valid``, ``pix_out_sof``, ``pix_out_eol``, ``pix_out_eof``
+     - out
+     - 1 each
+     - output valid and flags
+   * - ``pix_out_y``, ``pix_out_cb``, ``pix_out_cr``
+     - out
+     - 12L each
+     - matrix outputs
+   * - ``fab_in_valid``, ``fab_in_data``
+     - in
+     - 1, 288
+     - fabric write bus into the block
+   * - ``fab_out_valid``, ``fab_out_data``
+     - out
+     - 1, 288
+     - the same bus two cycles later
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``, ``ring_in_addr``, ``ring_in_data``
+     - in
+     - 1, 1, 1, 16, 32
+     - ring word from the previous node, on ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_ack``, ``ring_out_addr``, ``ring_out_data``
+     - out
+     - 1, 1, 1, 16, 32
+     - ring word to the next node, on ``ring_clk``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan shift; held at 0 in functional mode, ``scan_out`` is 0 in the RTL
+
+Pixel stream
+------------
+
+The timing rules for the input (widths, blanking, periods) are in the
+specification (doc/plan.rst, Frames and lines). Only the flags of the sampled
+cycles with ``pix_in_valid`` high are read. ``pix_in_y`` lane 0 is the leftmost
+pixel of each pair.
+
+Output pair ``c`` of line ``m`` is sampled exactly 16 ``clk`` edges after the
+edge that samples input pair ``c`` of line ``m+1``, or pair ``c`` of the replayed
+line for the last line of the frame. The replayed line starts ``H`` cycles after
+the first pair of the last line, where ``H`` is the period from the start of the
+line before it to the start of the last line. The output data of a pixel is
+given by the arithmetic of the specification on the tables active in that frame.
+
+While ``pix_out_valid`` is low, ``pix_out_sof``, ``pix_out_eol`` and
+``pix_out_eof`` are low and ``pix_out_y``, ``pix_out_cb`` and ``pix_out_cr`` keep
+the values of the last valid pair. They are undefined only until the first
+valid pair after power-up.
+
+A frame that breaks a timing rule keeps its output timing (valid and flags as
+above) and sets ``timing_error``; its output data is undefined. A new
+``pix_in_sof`` while the replay runs ends the replay at that cycle.
+
+Fabric bus
+----------
+
+``fab_out_valid`` and ``fab_out_data`` are ``fab_in_valid`` and ``fab_in_data``
+sampled two edges earlier, so a word sampled at edge ``e`` is sampled at the
+output at edge ``e + 2``. ``fab_out_data`` changes only with ``fab_out_valid``
+high and keeps the last valid word otherwise. Bit ``i`` of the input lies
+directly below bit ``i`` of the output.
+
+Ring
+----
+
+Every ``ring_clk`` cycle the node forwards each field of ``ring_in`` to
+``ring_out`` one cycle later. A word for the block has ``ring_in_valid`` high and
+``ring_in_addr[15:8]`` equal to the parameter ``RING_PAGE`` (8'h40 by default).
+The node changes only the ack and data of such a word. The master sends each
+word with ack low, takes ack high on its return as completion, and sends the
+same word again while ack comes back low.
+
+=====================================  ======================================================
+Word for the block                     Outcome on ``ring_out``
+=====================================  ======================================================
+write, node idle and accepting         ack high; the write is executed on ``clk``
+write to a table or commit register    ack low, nothing done; retried
+while a commit is pending
+read, the result of a read of the      ack high, data is the result; the result is freed
+same address is held
+read, node idle and accepting          ack low; the read starts and its result is held
+any word while a request is            ack low, nothing done
+outstanding or a result of another
+address is held and not yet expired
+any word while the compute side is     ack low, nothing done
+in reset
+=====================================  ======================================================
+
+A request is outstanding from the acceptance of a write or the start of a read
+until the compute side's acknowledge has been seen and released. A write takes
+at most 16 ``ring_clk`` cycles from acceptance to its effect, so a master that
+waits for a write's ack before sending a read of the same register reads the
+new value. A held read result expires 256 ``ring_clk`` cycles after it arrives,
+and is discarded then or at either reset, so a read abandoned by the master
+never answers a later poll. The data of a word that leaves with ack low is
+forwarded unchanged.
+
+The master must send a commit only after every earlier write has come back
+with ack high. Writes to table registers while a commit is pending come back
+with ack low until the swap, so a master that keeps this rule never loses an
+acknowledged write.
+
+Registers
+---------
+
+Addresses are ``ring_addr[7:0]`` within the block's page. Table registers write
+and read the shadow bank. Unused bits read 0, writes to unused addresses are
+acknowledged and ignored, and reads of them return 0.
+
+==========  ====================  ======  =============================================
+Offset      Register              Access  Bits
+==========  ====================  ======  =============================================
+0x00-0x0F   ``curve[k]``          RW      [15:0] ``base[k]`` u12.4, [27:16] ``slope[k]``
+0x20-0x3F   ``gain[i]``           RW      [11:0] u2.10
+0x40-0x7F   ``chroma[i]``         RW      [11:0] u2.10
+0x80-0x88   ``matrix[r][c]``      RW      [15:0] s3.12, at 0x80 + 3r + c
+0x89-0x8B   ``offset[r]``         RW      [12:0] signed, at 0x89 + r
+0xF0        ``commit``            W, R    write: sets pending (data ignored); read: [0] pending
+0xF1        ``status``            R, W1C  [0] pending (read only), [1] ``timing_error``, sticky,
+                                          cleared by writing 1
+0xF2        ``line``              R       [12:0] measured width in pixels, [31:16] measured
+                                          period in cycles, saturating
+==========  ====================  ======  =============================================
+
+A compute reset loads the pass-through set of the specification into the shadow
+and active banks, clears pending and ``timing_error``, and sets ``line`` to 0.
+
+Meeting requests
+----------------
+
+========================================  ==============================================================
+Case                                      Outcome
+========================================  ==============================================================
+ring write and commit in one cycle        cannot meet: the node carries one request at a time
+commit executed in the cycle of           the swap waits for the next ``pix_in_sof``; the frame that
+``pix_in_sof``                            starts uses the old tables
+table write while a commit is pending     refused with ack low; the master retries after the swap
+second commit while one is pending        refused with ack low
+word for the block while a request is     forwarded with ack low; the master retries
+outstanding
+read of status while a swap clears        returns the value before or after the swap, either
+pending
+========================================  ==============================================================
+
+Resets
+------
+
+The minimum low times are in the specification (8 ``ring_clk`` periods and 16
+``clk`` cycles for each reset). The windows below count edges of the reset's own
+clock after the reset input is sampled high (or low).
+
+========================================  ==============================================================
+Event                                     Outcome
+========================================  ==============================================================
+``rst_n`` falls                           from the 5th ``clk`` edge on, ``pix_out_valid``,
+                                          ``fab_out_valid`` and the output flags are low; tables
+                                          return to pass-through
+``rst_n`` rises                           pixel input sampled at the first 2 edges is ignored, from
+                                          the 5th it is accepted, and the block waits for
+                                          ``pix_in_sof`` in any case; fabric input follows the same
+                                          window
+``rst_n`` low, ring running               every word for the block comes back with ack low; from the
+                                          8th ``ring_clk`` edge after ``rst_n`` rises words are
+                                          accepted again
+write cut by ``rst_n``                    dropped; the reset reloads both banks anyway
+``ring_rst_n`` low                        ``ring_out_valid`` is low from the 5th ``ring_clk`` edge,
+                                          so words on the ring are lost
+``ring_rst_n`` rises                      words sampled at the first 2 ``ring_clk`` edges are lost,
+                                          from the 6th they are handled
+write cut by ``ring_rst_n``               executed if it had been acknowledged, else not done
+read cut by ``ring_rst_n``                result discarded; the master reads again
+pending commit and ``ring_rst_n``         kept; the swap happens at the next ``pix_in_sof``
+========================================  ==============================================================

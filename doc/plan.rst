@@ -1,0 +1,368 @@
+Tarantella-ITM specification
+============================
+
+The block ``itm`` rebuilds 12-bit PQ HDR video from a tone-mapped 10-bit YCbCr
+4:4:4 picture and per-frame tables. It sits on the main video plane between the
+scaler and the compositor, takes ``LANES`` pixels per cycle (2 by default) on the
+compute clock ``clk`` at 1.0 GHz and returns them after a fixed latency of one
+input line period plus ``D = 16`` cycles. The register ring delivers tables and
+coefficients on ``ring_clk``. The block is one flat level on ASAP7 with six
+``fakeram_256x128`` line buffers.
+
+Ports, registers and the ring protocol are defined in the interface
+specification (doc/interface.rst). This document fixes the arithmetic, the
+timing, the memories, the floorplan and the clocking.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   pix_in --> input regs --+--> luma line buffer (lines n-1, n-2) --+
+                           |                                        +--> window filter --> average
+                           +----------------------------------------+         |
+                           +--> pixel line buffer (line n-1) --> center pixel |
+                                                                    |         |
+                               expander, chroma scaler <------------+         |
+                                         |                                    v
+                                         +------------> gain apply --> color matrix --> pix_out
+
+Line ``n`` enters while line ``n-1`` leaves. The window filter averages lines
+``n-2``, ``n-1`` and ``n`` around each pixel of line ``n-1``. The luma expander
+and the chroma scaler work on the pixel of line ``n-1`` read back from the pixel
+line buffer, in parallel with the filter. The gain indexed by the average is
+applied to the expanded luma, and the 3x3 matrix gives the output.
+
+Units
+-----
+
+======================  ==========  =================================================================
+Module                  Clock       Function
+======================  ==========  =================================================================
+``itm``                 both        top: port registers, units, six SRAM wrappers
+``itm_frame_timing``    clk         column and line counters, width and period measurement, replay,
+                                    SRAM schedule, status, output flag alignment
+``itm_luma_linebuf``    clk         ``u_luma_line_0`` and ``u_luma_line_1``: luma bits [9:2] of lines
+                                    n-1 and n-2, 16 pixels a word, written alternately
+``itm_pixel_linebuf``   clk         ``u_pixel_line_0`` to ``u_pixel_line_3``: line n-1 as 30-bit
+                                    pixels, 4 pixels a word, words interleaved over the four
+``itm_window_filter``   clk         3 x 15 weighted average with edge replication
+``itm_lane``            clk         one per lane: ``itm_pwl_expander``, ``itm_chroma_scale``,
+                                    ``itm_gain_apply``, ``itm_color_matrix``
+``itm_ring_node``       ring_clk    ring slice, decode, one request at a time to ``clk``
+``itm_shadow_bank``     clk         shadow tables, ring access on ``clk``, commit and status
+``itm_table_bank``      clk         active tables, frame-start swap
+``itm_fabric_pipe``     clk         two register stages of the 288-bit fabric bus
+``itm_sram_256x128``    clk         wrapper of ``fakeram_256x128``
+``itm_clock_gate``      any         wrapper of the ICG cell, test enable on ``scan_en``
+``itm_sync``            any         three-stage synchronizer
+``itm_reset_sync``      any         three-stage reset synchronizer, synchronous active-high output
+======================  ==========  =================================================================
+
+``LANES`` may be 1, 2 or 4, because a luma word of 16 pixels and a pixel word of
+4 pixels must each hold whole cycles. Only ``LANES = 2`` is implemented and
+signed off. Every memory is used to its depth at 4,096 pixels a line.
+
+Arithmetic
+----------
+
+Every value is an unsigned or two's-complement integer. A right shift of a
+signed value is arithmetic, so it rounds toward minus infinity, and
+"rounded half-up" means adding half of the dropped weight before the shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Definition
+     - Result
+   * - luma sample
+     - ``s = Y[9:2]``
+     - u8
+   * - window sum
+     - ``sum = sum over i, j of v(i) h(j) s(i, j)``
+     - u16
+   * - average
+     - ``a = (sum + 128) >> 8``
+     - u8, no overflow
+   * - expander segment
+     - ``k = Y[9:6]``, ``f = Y[5:0]``
+     - 
+   * - expanded luma
+     - ``E = min(65535, base[k] + slope[k] * f)``
+     - u12.4 (16 bits)
+   * - gain
+     - ``g = gain[a[7:3]]``
+     - u2.10 (12 bits)
+   * - gained luma
+     - ``Yg = min(4095, (E * g + 8192) >> 14)``
+     - u12
+   * - chroma factor
+     - ``q = chroma[Y[9:4]]``
+     - u2.10 (12 bits)
+   * - scaled chroma
+     - ``Cs = clamp(-2048, 2047, ((C - 512) * q + 512) >> 10)``
+     - s12, for Cb and Cr
+   * - matrix input
+     - ``x = (Yg, Cbs, Crs)``
+     - 
+   * - matrix output
+     - ``P_r = clamp(0, 4095, (sum_c M[r][c] x_c + O_r * 4096 + 2048) >> 12)``
+     - u12
+
+``base`` is u12.4 (16 bits), ``slope`` is a 12-bit unsigned step per offset
+count in units of 1/16, ``M`` is s3.12 (16 bits) and ``O`` is a signed 13-bit
+offset in output counts. Row ``r`` of the matrix gives ``pix_out_y``,
+``pix_out_cb`` and ``pix_out_cr`` in that order, and column ``c`` takes ``Yg``,
+``Cbs`` and ``Crs``. The largest intermediate magnitudes, which set the widths,
+are 65535 + 4095 * 63 = 323,520 for the expander (19 bits before saturation),
+65535 * 4095 for the gain product (28 bits), 512 * 4095 for the chroma product
+(22 bits signed) and 3 * 32768 * 4095 + 4096 * 4096 for the matrix sum (30 bits
+signed).
+
+Window filter
+~~~~~~~~~~~~~
+
+The window has three lines (above, center, below) and fifteen columns
+(``x-7`` to ``x+7``). The vertical weights ``v`` are 1, 2, 1 and the horizontal
+weights ``h`` are 1, 2, 3, 4, 5, 6, 7, 8, 7, 6, 5, 4, 3, 2, 1, so the weights sum
+to 256. Columns outside the line take the first or last pixel of the line. The
+first line of a frame uses itself as the line above, and the last line uses
+itself as the line below.
+
+Pass-through tables
+~~~~~~~~~~~~~~~~~~~
+
+A compute reset loads this set into both banks, so that grey (512, 512, 512)
+leaves as (2048, 2048, 2048) and every input leaves as ``4Y, 4Cb, 4Cr``.
+
+=================  ==========================  =============
+Table              Entry                       Raw value
+=================  ==========================  =============
+``base[k]``        4096 k                      ``16'h1000 * k``
+``slope[k]``       64                          ``12'd64``
+``gain[i]``        1.0                         ``12'd1024``
+``chroma[i]``      2.0                         ``12'd2048``
+``M``              diagonal 1.0, 2.0, 2.0      4096, 8192, 8192; others 0
+``O``              0, 2048, 2048               13-bit
+=================  ==========================  =============
+
+Frames and lines
+----------------
+
+The input follows display data-enable timing. ``pix_in_valid`` is high for
+exactly ``W / LANES`` consecutive cycles in each line, where the width ``W`` is a
+multiple of ``LANES`` from 16 to 4,096 pixels. ``pix_in_sof`` marks the first pair
+of a frame, ``pix_in_eol`` the last pair of each line and ``pix_in_eof`` the last
+pair of the frame. A frame has at least two lines.
+
+The line period ``H_m`` is the number of cycles from the first pair of line
+``m`` to the first pair of line ``m+1``. Display timing at 4K120 gives 3,703.7
+cycles at 1.0 GHz, so consecutive periods may differ by one cycle. The block
+takes the first period of each frame as its reference and accepts every later
+period within one cycle of it.
+
+=============================  ==========================================================
+Rule                           Value
+=============================  ==========================================================
+horizontal blanking            at least 32 cycles between the last pair of a line and the
+                               first pair of the next
+vertical blanking              ``pix_in_sof`` at least ``H + 32`` cycles after ``pix_in_eof``,
+                               with ``H`` the frame's last period
+line period                    within one cycle of the frame's first period, at most 65,535
+width                          equal to the frame's first line, 16 to 4,096 pixels
+=============================  ==========================================================
+
+A break of any rule sets the sticky ``timing_error`` status bit. The output
+timing is kept, and that frame's output data is undefined. Such breaks are a gap
+in ``pix_in_valid`` inside a line, a line of another width, a period outside the
+tolerance, short blanking and a frame of one line.
+
+After a compute reset the block ignores every input, ``pix_in_eof`` included,
+until it samples ``pix_in_valid`` with ``pix_in_sof`` high. Output stays idle
+until that frame's first output line.
+
+Latency
+~~~~~~~
+
+Output pair ``c`` of line ``m`` is sampled exactly ``D = 16`` rising edges of
+``clk`` after the edge that samples input pair ``c`` of line ``m+1``, so its
+latency is ``H_m + 16`` cycles. The first line of a frame therefore produces no
+output while it enters. After ``pix_in_eof`` the block replays the last line on
+its own timer. The replayed line starts ``H`` cycles after the first pair of the
+last line, with ``H`` the last measured period of the frame, and lasts
+``W / LANES`` cycles, so the last line leaves with the same latency. With one
+line of 3,840 pixels and 4K120 timing the latency is about 3,720 ns, within the
+budget of one input line plus 32 cycles.
+
+The output valid and flags are those of the processing stream (input lines 1
+and later, then the replay) delayed by 16 cycles. ``pix_out_sof`` is high on
+pair 0 of output line 0, ``pix_out_eol`` on the last pair of each output line and
+``pix_out_eof`` on the last pair of the last output line.
+
+Throughput is one pixel a lane a cycle, 2 Gpixel/s at ``LANES = 2`` and 1.0 GHz,
+against 1.19 Gpixel/s for 4K120 with blanking.
+
+Pipeline
+~~~~~~~~
+
+Cycle numbers count rising edges of ``clk`` after the edge that samples input
+pair ``c`` of line ``n`` (edge 0) at ``LANES = 2``. Registers of an arithmetic
+stage carry its number in their names (``stage07_gain_product``) and are sized
+to between 500 and 750 ps of logic at the slow corner, so that no stage carries
+more than 250 ps more setup slack than the tightest one.
+
+=====  ==================================  ====================================================
+Edge   Register                            Work
+=====  ==================================  ====================================================
+0      input port registers                sample ``pix_in_*``
+1-3    row alignment                       lines n-1 and n-2 from the luma SRAMs, pixel of line
+                                           n-1 from the pixel SRAMs
+5      window complete for pair c          pixel ``2c+8`` of line n has arrived
+6      ``stage01_filter_*``                vertical sums and first horizontal levels
+7      ``stage02_filter_*``                last levels, rounding, average
+4-5    ``stage03_expand_*``, ``stage04``   segment select, product, sum and saturation
+4-5    ``stage05_chroma_*``, ``stage06``   factor select, products, rounding and saturation
+8      ``stage07_gain_*``                  gain select, partial products, first tree levels
+9      ``stage08_gain_*``                  last levels, rounding and saturation of ``Yg``
+10     ``stage09_matrix_*``                partial products with offset and rounding rows
+11     ``stage10_matrix_*``                final adder, shift and clamp
+15     output port registers               ``pix_out_*``, after plain delay registers
+=====  ==================================  ====================================================
+
+The expander and chroma results wait in plain delay registers for the gain
+stage, and the spare cycles before the output register are plain delay
+registers, never extra arithmetic. The implementation may move the alignment
+edges as long as ``D`` stays 16.
+
+Line buffers
+------------
+
+Each SRAM is single-ported, 256 words of 128 bits. A word is read before the
+same address is written with the next line, no SRAM is read and written in one
+cycle, and read data is captured in the cycle after the read because the model
+drives X once ``ce_in`` falls.
+
+The luma buffer packs 16 samples a word (sample ``j`` at bits ``[8j+7:8j]``),
+word ``k`` of a line at address ``k``. Line ``n`` is written into the SRAM that
+holds line ``n-2``, so the two alternate. At ``LANES = 2`` a word period is 8
+cycles. Both luma SRAMs are read at phase 1 of the period and the SRAM being
+refilled is written at phase 5 of the next period, from a holding register.
+
+The pixel buffer packs 4 pixels a word (pixel ``j`` at bits ``[30j+29:30j]`` as
+``{Y, Cb, Cr}``), and word ``w`` of a line goes to ``u_pixel_line_(w mod 4)`` at
+address ``w / 4``. At ``LANES = 2`` each SRAM sees one word every 8 cycles. SRAM
+``j`` is read at phase ``2j + 1`` and written at phase ``2j + 3`` (mod 8), so
+every read precedes the write of its address by two cycles.
+
+The phase counts from the first cycle after the input register holds pair 0
+of the line. Accesses for the tail of a line (the last partial words) complete
+within the 32 cycles of minimum horizontal blanking.
+
+Table swap
+----------
+
+The shadow bank holds 16 x (16 + 12) expander bits, 32 x 12 gain bits,
+64 x 12 chroma bits and 12 x 16 matrix bits, 1,792 bits in all, and the active
+bank the same again. A write to the commit register sets the pending flag. At
+the next input ``pix_in_sof`` the active bank loads every shadow value in one
+cycle and the flag clears. The first output line of a frame leaves during its
+second input line, and the vertical blanking is at least a line period plus 32
+cycles, so no pixel of the earlier frame is in the lanes at the swap.
+
+Clocks, resets and modes
+------------------------
+
+=============  ===================  =========================  ===================================
+Clock          Period               Uncertainty (setup, hold)  Registers
+=============  ===================  =========================  ===================================
+``clk``        1.0 ns (``func``),   30 and 10 ps (``func``),   everything but the ring node
+               10 ns (``shift``)    300 and 10 ps (``shift``)
+``ring_clk``   10 ns                300 and 300 ps             ``itm_ring_node``
+=============  ===================  =========================  ===================================
+
+The two clocks are asynchronous in every mode. ``func`` is the main mode.
+``shift`` runs both clocks at 100 MHz with ``scan_en`` at 1.
+
+Every flop is a scan flop, so no flop has an asynchronous reset. Each reset
+input enters a three-stage synchronizer in its own domain, and control
+registers reset synchronously from its output. Data registers that a valid
+qualifies are not reset. Clock gates are ICG cells behind ``itm_clock_gate``
+with the test enable on ``scan_en``. A gate whose registers must reset has the
+synchronized reset in its enable.
+
+The ring input registers capture on the falling edge of ``ring_clk``. This
+gives input hold 5 ns of margin against the 300 ps uncertainty.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 8 ``ring_clk`` periods and 16 ``clk`` cycles (80 ns at 100 MHz)
+     - pixel pipeline, output valid and flags, fabric valids, pending commit,
+       status, the compute half of the ring handshake; loads pass-through into
+       both banks
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` periods and 16 ``clk`` cycles
+     - the ring node and the ring half of the handshake, never a bank
+
+The ring node also synchronizes ``rst_n`` into ``ring_clk`` and refuses every
+word for the block while the compute side is in reset. The 8-period minimum lets
+the node see the compute reset and drop its request before the compute side
+leaves reset. Both clocks must run during a reset. The outcomes at the ports are
+in the interface specification.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, long side east-west, sized for 54% utilization with
+the SRAMs counted. With the planned 7,000 um2 of standard cells and 8,430 um2 of
+SRAM, 15,430 um2 at 54% gives 28,600 um2, so about 208 x 139 um. The synthesized
+area sets the final figure.
+
+=================  ==============================================================================
+Region             Contents
+=================  ==============================================================================
+SRAM band          the six SRAMs (16.72 x 84 um each) in one row flush with the north and west core
+                   edges, luma pair westmost, then the pixel pairs 0-1 and 2-3
+SRAM pairs         face to face, the west member mirrored so its pins face east, a 10 um channel
+                   between them for the pair's write-data and capture registers
+west edge          pixel inputs and ring pins below the SRAM band, input registers, ring node and
+                   reset synchronizers
+south strip        under the band: frame timing, packers, window filter, pixel read, expanders and
+                   chroma scalers, then lane 0 to its output registers at the east edge
+east column        east of the band: lane 1 to its output registers at the east edge
+banks              shadow and active banks at the inner corner, between the lanes
+fabric bus         pins at x from about 155 to 200 um on the south and north edges in matching
+                   order, stage 1 in the south strip and stage 2 in the east column
+=================  ==============================================================================
+
+Signals route on M1 to M7. The power mesh is on M8 and M9 with followpins on
+M1 and M2 and straps down to the SRAM M4 stripes. Feed points are bumps on M9 at
+a 50 um pitch for each rail. The static drop must stay within 3% for each rail,
+with 2 mW for each SRAM.
+
+Clock tree
+----------
+
+``clk`` enters on the south edge near the die's center and feeds a balanced
+trunk. The lane valids, the table swap and the shadow words have their own clock
+gates. Every port register (pixel input and output, both fabric stages) sits on
+an ungated leaf and holds its data with an enable mux, because port registers
+must arrive within 30 ps of the mean clock arrival. The SRAM clock pins join the
+register tree after the tree is built. The ``ring_clk`` tree is local to the west
+edge.
+
+Scan
+----
+
+``SCAN_CHAINS = 8``. Chains 0 to 6 hold the ``clk`` flops and chain 7 holds the
+``ring_clk`` flops, so no chain mixes the clocks. Chains are stitched by
+location after placement, and no chain ends on a synchronizer's first stage.
+``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
