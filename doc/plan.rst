@@ -117,7 +117,7 @@ offset in output counts. Row ``r`` of the matrix gives ``pix_out_y``,
 ``Cbs`` and ``Crs``. The largest intermediate magnitudes, which set the widths,
 are 65535 + 4095 * 63 = 323,520 for the expander (19 bits before saturation),
 65535 * 4095 for the gain product (28 bits), 512 * 4095 for the chroma product
-(22 bits signed) and 3 * 32768 * 4095 + 4096 * 4096 for the matrix sum (30 bits
+(22 bits signed, so ``Cs`` stays within -2047 to 2044 and its clamp never acts) and 3 * 32768 * 4095 + 4096 * 4096 for the matrix sum (30 bits
 signed).
 
 Window filter
