@@ -390,7 +390,7 @@ module itm #(
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_output
         always_ff @(posedge clk) begin
-            if (lane_valid[lane]) begin
+            if (lane_valid[lane] && !reset) begin
                 pix_out_y[12*lane +: 12] <= lane_y[12*lane +: 12];
                 pix_out_cb[12*lane +: 12] <= lane_cb[12*lane +: 12];
                 pix_out_cr[12*lane +: 12] <= lane_cr[12*lane +: 12];
