@@ -16,7 +16,7 @@ module itm_chroma_scale (
     localparam int WIDTH = 22;
 
     // compression levels ahead of the stage register, set to balance the two stages at the slow corner
-    localparam int FIRST_LEVELS = 2;
+    localparam int FIRST_LEVELS = 1;
 
     typedef logic [ROWS-1:0][WIDTH-1:0] tree_t;
 

@@ -13,7 +13,7 @@ module itm_pwl_expander (
     localparam int WIDTH = 19;
 
     // compression levels ahead of the stage register, set to balance the two stages at the slow corner
-    localparam int FIRST_LEVELS = 3;
+    localparam int FIRST_LEVELS = 2;
 
     typedef logic [ROWS-1:0][WIDTH-1:0] tree_t;
 
