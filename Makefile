@@ -1,0 +1,100 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_THREADS ?= 8
+BUILD_DIR ?= build/itm
+export FLOW_HOME NUM_THREADS BUILD_DIR
+
+DEFAULT_RTL := $(addprefix rtl/,itm_sram_256x128.sv itm_clock_gate.sv itm_sync.sv itm_reset_sync.sv \
+	itm_pwl_expander.sv itm_gain_apply.sv itm_chroma_scale.sv itm_color_matrix.sv itm_lane.sv \
+	itm_window_filter.sv itm_luma_linebuf.sv itm_pixel_linebuf.sv itm_frame_timing.sv itm_ring_node.sv \
+	itm_shadow_bank.sv itm_table_bank.sv itm_fabric_pipe.sv itm.sv)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo $(DEFAULT_RTL))
+export RTL_FILES
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+SIGNOFF := signoff
+
+B := $(BUILD_DIR)
+COMMON := flow/itm/setup.tcl flow/lib/common.tcl constraints/itm_func.sdc
+
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/itm/setup.tcl
+FLOORPLAN_INPUTS := $(B)/synth/itm.v flow/floorplan.tcl flow/itm/floorplan.tcl flow/itm/pins.tcl $(COMMON)
+PLACE_INPUTS := $(B)/floorplan/itm.odb flow/place.tcl flow/lib/scan.tcl flow/itm/pins.tcl $(COMMON)
+CLONE_INPUTS := $(B)/place/itm.odb flow/clone.tcl $(COMMON)
+CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/itm/clock.tcl $(COMMON)
+ROUTE_INPUTS := $(B)/cts/itm.odb flow/route.tcl $(COMMON)
+FINAL_INPUTS := $(B)/route/itm.odb flow/finish.tcl flow/lib/gds.py $(COMMON)
+
+.PHONY: synth floorplan place clone cts route finish ci-flow early checks png FORCE
+
+synth: $(B)/synth/itm.v
+floorplan: $(B)/floorplan/itm.odb
+place: $(B)/place/itm.odb
+clone: $(B)/clone/itm.odb
+cts: $(B)/cts/itm.odb
+route: $(B)/route/itm.odb
+finish: $(B)/final/itm.odb
+png: $(B)/place/itm.png
+
+# a stage reruns when the hash of its inputs changes, whatever their dates; the earlier stage is brought up to date before hashing
+define input_hash
+$(B)/$(1)/inputs.sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(sort $(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call input_hash,synth,$(SYNTH_INPUTS),))
+$(eval $(call input_hash,floorplan,$(FLOORPLAN_INPUTS),$(B)/synth/itm.v))
+$(eval $(call input_hash,place,$(PLACE_INPUTS),$(B)/floorplan/itm.odb))
+$(eval $(call input_hash,clone,$(CLONE_INPUTS),$(B)/place/itm.odb))
+$(eval $(call input_hash,cts,$(CTS_INPUTS),$(B)/clone/itm.odb))
+$(eval $(call input_hash,route,$(ROUTE_INPUTS),$(B)/cts/itm.odb))
+$(eval $(call input_hash,final,$(FINAL_INPUTS),$(B)/route/itm.odb))
+
+# run a stage, keep its log and its wall time
+define run_stage
+	@start=$$(date +%s); \
+	$(1) 2>&1 | tee $(B)/$(2)/$(2).log; \
+	echo $$(( $$(date +%s) - start )) > $(B)/$(2)/seconds
+endef
+
+$(B)/synth/itm.v: $(B)/synth/inputs.sha256
+	$(call run_stage,$(YOSYS) -c flow/synth.tcl,synth)
+
+$(B)/floorplan/itm.odb: $(B)/floorplan/inputs.sha256
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+$(B)/place/itm.odb: $(B)/place/inputs.sha256
+	$(call run_stage,$(OPENROAD) flow/place.tcl,place)
+
+$(B)/clone/itm.odb: $(B)/clone/inputs.sha256
+	$(call run_stage,$(OPENROAD) flow/clone.tcl,clone)
+	$(OPENROAD) scripts/clone_report.tcl 2>&1 | tee $(B)/clone/clone_report.log
+
+$(B)/cts/itm.odb: $(B)/cts/inputs.sha256
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
+
+$(B)/route/itm.odb: $(B)/route/inputs.sha256
+	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
+
+$(B)/final/itm.odb: $(B)/final/inputs.sha256
+	$(call run_stage,$(OPENROAD) flow/finish.tcl,final)
+
+$(B)/place/itm.png: $(B)/place/itm.odb scripts/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py \
+		-rd layout_def=$(B)/place/itm.def -rd image=$@ -rd platform=$(FLOW_HOME)/platforms/asap7
+
+# project checks
+checks: $(B)/place/itm.odb
+	$(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(B)/place/floorplan_check.log
+	python3 scripts/slvt_share.py $(B)/place/itm.v | tee $(B)/place/slvt_share.txt
+	$(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(B)/place/stage_report.log
+
+ci-flow: place checks
+
+early: $(B)/place/itm.odb
+	$(SIGNOFF) run signoff/itm.toml --early $(B)/place/itm.odb --out $(B)/early

@@ -1,0 +1,24 @@
+source flow/lib/common.tcl
+set dir [stage_dir final]
+set ::clock_tree_built 1
+open_stage route
+
+# fill and supplies
+set fillers {}
+foreach flavor $vt_flavors {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${cell}_ASAP7_75t_$flavor }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+save_stage final
+write_def $dir/itm.def
+exec klayout -zz -r flow/lib/gds.py -rd layout_def=$dir/itm.def -rd gds=$dir/itm.gds \
+    -rd platform=$platform -rd cell_gds [join $gds_files ,] >@ stdout 2>@ stderr
+
+# timing and the drop on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $dir/itm.spef
+report_stage final

@@ -1,0 +1,106 @@
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# registers at the pixel and fabric ports, which must sit on leaves without a clock gate
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp {^(pix|fab)_} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            lassign [load_tree $net] sinks tree
+            foreach sink $sinks {
+                set inst [[lindex $sink 0] getInst]
+                if {[regexp {^SDF} [[$inst getMaster] getName]] && [[[lindex $sink 0] getMTerm] getName] eq "D"} { dict set found [$inst getName] $inst }
+            }
+        } else {
+            for {set depth 0} {$depth < 8} {incr depth} {
+                set driver ""
+                foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+                if {$driver eq ""} break
+                set inst [$driver getInst]
+                if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+                    dict set found [$inst getName] $inst
+                    break
+                }
+                if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+                set net [[$inst findITerm A] getNet]
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc gated {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq ""} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+proc check_port_registers {} {
+    set registers [port_registers]
+    set gated_names {}
+    foreach inst $registers {
+        if {[gated [$inst findITerm CLK]]} { lappend gated_names [verilog_name [$inst getName]] }
+    }
+    puts "clock: [llength $registers] port registers, [llength $gated_names] behind a clock gate"
+    if {[llength $gated_names]} { error "clock: port registers behind a clock gate: [lrange $gated_names 0 9]" }
+}
+
+# SRAM clock pins leave the tree while it is built, so that the builder does not balance them apart
+proc detach_sram_clocks {} {
+    global sram_master
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set pin [$inst findITerm clk]
+        lappend detached [list $pin [$pin getNet]]
+        $pin disconnect
+    }
+    return $detached
+}
+
+# each SRAM clock pin joins the leaf of its own clock that ends nearest to it
+proc attach_sram_clocks {detached} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set root $net
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set source ""
+            foreach pin [$root getITerms] { if {[$pin isOutputSignal]} { set source $pin } }
+            if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} break
+            set root [[[$source getInst] findITerm A] getNet]
+        }
+        dict set leaves [$net getName] [list $net $root [[$driver getInst] getLocation]]
+    }
+    foreach item $detached {
+        lassign $item pin original
+        lassign [[$pin getInst] getLocation] px py
+        set best {}
+        dict for {name leaf} $leaves {
+            lassign $leaf net root location
+            if {$root ne $original} continue
+            lassign $location x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+        }
+        if {$best eq ""} { error "clock: no leaf of [$original getName] for [[$pin getInst] getName]" }
+        $pin connect [lindex $best 1]
+        puts [format "clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [[lindex $best 1] getName] [to_um [lindex $best 0]]]
+    }
+}

@@ -1,0 +1,43 @@
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/itm/pins.tcl
+set dir [stage_dir place]
+open_stage floorplan
+
+scan_replace scan_en
+
+# buffer_ports skips scan_en, which is under case analysis, so it gets its own buffer
+buffer_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] -buffer_name scan_en_input
+
+# pins from a first placement, then the timing-driven one
+set density 0.5
+global_placement -skip_io -density $density
+pin_constraints
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+global_placement -timing_driven -density $density
+
+# scan chains by location
+set links [scan_stitch 8 clk ring_clk 6000 $build/scan_chains.txt]
+pin_constraints
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+foreach net [get_nets {scan_in[*]}] {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name scan_in_buffer
+}
+
+# ring links must hold for 300 ps at the fast corner
+scan_hold $links 7 HB4xp67_ASAP7_75t_R 16
+
+# electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage place
+save_stage place
+write_def $dir/itm.def
