@@ -98,3 +98,41 @@ ci-flow: place checks
 
 early: $(B)/place/itm.odb
 	$(SIGNOFF) run signoff/itm.toml --early $(B)/place/itm.odb --out $(B)/early
+
+# test command of the README: every step runs, and the last line counts them
+CI_CORES ?= 8
+CI_STEPS := ci-model ci-cases ci-function ci-flow ci-early
+.PHONY: ci $(CI_STEPS) signoff own-checks
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+
+ci-cases:
+	python3 model/make_cases.py --check
+
+ci-function:
+	$(SIGNOFF) run signoff/itm.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci
+
+ci-early: $(B)/place/itm.odb
+	$(SIGNOFF) run signoff/itm.toml --early $(B)/place/itm.odb --out build/signoff/early
+
+# every stage to GDS, the whole sign-off and the project's own checks
+signoff: $(B)/final/itm.odb
+	@status=0; \
+	$(SIGNOFF) run signoff/itm.toml -j $(CI_CORES) --out build/signoff/itm || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(B)/final/itm.odb
+	python3 scripts/scan_flush.py $(B)/final/itm.v $(B)/scan_chains.txt --work $(B)/sim/scan 2>&1 | tee $(B)/final/scan_flush.log
+	python3 scripts/reset_xcheck.py $(B)/final/itm.v --work $(B)/sim/reset 2>&1 | tee $(B)/final/reset_xcheck.log
+	STAGE_DB=$(B)/final/itm.odb $(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(B)/final/stage_report.log
+	python3 scripts/slvt_share.py $(B)/final/itm.v | tee $(B)/final/slvt_share.txt

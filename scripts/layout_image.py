@@ -82,7 +82,7 @@ for kind in numbers:
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 2400, 1600)
+view.save_image(image, 900, 600)
 if not os.path.exists(image) or os.path.getsize(image) == 0:
     fail(f"{image} was not written")
 print(f"layout image: {image}, {counts['cell']} cells, {counts['tap']} taps, {counts['sram']} SRAMs")
