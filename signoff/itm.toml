@@ -43,3 +43,9 @@ reason = "the request word is held while request_level is high and is read on cl
 scheme = "qualified"
 from = ["u_shadow_bank.response_data*"]
 reason = "the read result is held from the acknowledge until the request falls, and the ring node captures it after the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement, so only the placed netlist connects scan_in and scan_out"

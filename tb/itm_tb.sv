@@ -323,10 +323,13 @@ module itm_tb;
     return 32'h0;
   endfunction
 
-  // matrix sets on pass-through curve, gain and chroma
+  // table sets of curve and matrix, on pass-through gain and chroma
   int matrix_set [0:3][0:11];
+  logic [31:0] curve_set [0:3][0:15];
 
   function automatic void set_pass(input int k);
+    for (int i = 0; i < 16; i++)
+      curve_set[k][i] = pass_value(8'(i));
     for (int i = 0; i < 12; i++)
       matrix_set[k][i] = 0;
     matrix_set[k][0] = 4096;
@@ -346,7 +349,16 @@ module itm_tb;
     matrix_set[k][11] = 2048 + rand_range(-900, 900);
   endfunction
 
+  // every segment reaches the expander limit in its upper half. The gain stays at 1.0, so the window
+  // average has no effect on the output.
+  function automatic void set_steep(input int k);
+    for (int i = 0; i < 16; i++)
+      curve_set[k][i] = {4'h0, 12'(rand_range(1536, 2047)), 16'(rand_range(0, 2047))};
+  endfunction
+
   function automatic void set_from_model(input int k);
+    for (int i = 0; i < 16; i++)
+      curve_set[k][i] = shadow_model[i];
     for (int i = 0; i < 9; i++)
       matrix_set[k][i] = int'($signed(shadow_model[REG_MATRIX + 8'(i)][15:0]));
     for (int i = 0; i < 3; i++)
@@ -365,7 +377,13 @@ module itm_tb;
     longint red;
     longint sum;
     logic [11:0] result [0:2];
-    luma = 4 * longint'(pixel[29:20]);
+    luma = longint'(curve_set[k][pixel[29:26]][15:0]) +
+           longint'(curve_set[k][pixel[29:26]][27:16]) * longint'(pixel[25:20]);
+    if (luma > 65535)
+      luma = 65535;
+    luma = (luma * 1024 + 8192) >>> 14;
+    if (luma > 4095)
+      luma = 4095;
     blue = 2 * longint'(pixel[19:10]) - 1024;
     red = 2 * longint'(pixel[9:0]) - 1024;
     for (int r = 0; r < 3; r++) begin
@@ -1338,6 +1356,9 @@ module itm_tb;
   endtask
 
   task automatic write_set(input int k);
+    for (int i = 0; i < 16; i++)
+      if (shadow_model[i] !== curve_set[k][i])
+        ring_write(8'(i), curve_set[k][i] | (rand32() & 32'hf000_0000));
     for (int i = 0; i < 12; i++)
       if (shadow_model[REG_MATRIX + 8'(i)] !== set_register(k, i))
         ring_write(REG_MATRIX + 8'(i), set_register(k, i) | (rand32() & 32'hffff_0000 & ~register_mask(REG_MATRIX + 8'(i))));
@@ -1413,6 +1434,7 @@ module itm_tb;
     ring_word_t got;
     realtime sampled;
     realtime reference;
+    logic [31:0] status;
     int count;
     int frame_id;
     compute_reset_pulse(RESET_LOW);
@@ -1443,6 +1465,18 @@ module itm_tb;
     if (outcome == 1)
       $display("commit %0.1f ns before the frame start: frame used the %s tables", offset_ns,
                either_result[frame_id] == 1 ? "old" : "new");
+
+    // a swap at this frame start cleared pending, a later commit leaves it set until the next one
+    if (outcome == 1 && either_a[frame_id] != either_b[frame_id]) begin
+      ring_read(REG_STATUS, status);
+      if (status[0] !== either_a[frame_id])
+        fail($sformatf("status %h after a frame that used the %s tables", status,
+                       either_a[frame_id] ? "old" : "new"));
+      pending_model = either_a[frame_id];
+      pending_unknown = 1'b0;
+    end
+    check_register(REG_STATUS);
+
     frame_setup(case_width / LANES, case_lines, case_width / LANES + 40);
     frame_from_case(1);
     frame_expect_a = EXPECT_CASE;
@@ -1506,6 +1540,7 @@ module itm_tb;
 
     commit_near_sof(-3.0, 0);
     commit_near_sof(real'(rand_range(5, 60)) + 0.5, 1);
+    commit_near_sof(real'(rand_range(12, 36)) + 0.5, 1);
     commit_near_sof(175.0, 2);
     final_checks();
   endtask
@@ -2204,6 +2239,22 @@ module itm_tb;
       ring_once(word, got, sampled);
     end
     quick_frame(2);
+
+    // steep curve, with fractions in the upper half of each segment
+    set_pass(3);
+    set_steep(3);
+    write_set(3);
+    ring_write(REG_COMMIT, rand32());
+    repeat (20) @(negedge ring_clk);
+    frame_setup(rand_range(24, 40), 2, 40 + 33);
+    frame_random_pixels();
+    for (int i = 0; i < 2 * frame_stride; i++) begin
+      frame_input[i][55:50] = 6'(rand_range(32, 63));
+      frame_input[i][25:20] = 6'(rand_range(32, 63));
+    end
+    frame_expect_a = 3;
+    send_frame();
+    wait_drained();
     final_checks();
   endtask
 
