@@ -1,0 +1,115 @@
+Verification
+============
+
+The self-checking testbench ``itm_tb`` drives the block as the SoC does: a
+pixel stream with display timing, the fabric bus and a ring master on an
+asynchronous ``ring_clk``. It was written from the specification and the
+interface specification. Expected pixels come from the bit-exact model
+(``model/itm_model.py``) through the cases in ``tests/cases``, or, for the
+pass-through and matrix-only table sets, from the specification's arithmetic
+in the bench itself. The bench checks every output in every cycle where the
+interface specification defines it, including held data while valid is low,
+and measures the latency on every output pair.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - two 3840-pixel frames on random tables with 4K120-like line periods
+       jittering by one cycle and fabric traffic; prints
+       ``FIGURE pixels_per_cycle`` and ``FIGURE latency_extra_cycles`` and gives
+       the activity for power
+   * - ``test=edges``
+     - 18-pixel lines with bright and dark edge pixels, first and last lines,
+       the replay, jittered periods
+   * - ``test=random_small``
+     - three frames on random tables, each commit accepted while the earlier
+       frame still leaves
+   * - ``test=passthrough``
+     - grey and random frames after reset with no commit, the partial gain
+       update, commits timed near ``pix_in_sof`` with the pending flag checked
+       against the tables the frame used
+   * - ``test=saturate``
+     - expander, gain and matrix at their limits, both clamps in every channel
+   * - ``test=reset_compute``
+     - ``rst_n`` alone in mid-traffic, a frame and a ring write in the first
+       cycle after it ends
+   * - ``test=reset_ring``
+     - ``ring_rst_n`` alone in mid-traffic, a pending commit kept across it
+   * - ``test=reset_min``
+     - both resets at their minimum length, alone and together, from random
+       input values, swept over every cycle of a write's handshake and of a
+       pending commit
+   * - ``test=timing_errors``
+     - a gap inside a line, a period off by two, a changed width, short
+       blanking: status bit set, output timing exact, bit cleared by writing 1
+   * - ``test=ring_protocol``
+     - refusals while a request is outstanding and while a commit is pending,
+       the two-pass read, result expiry, words for other nodes, read-back of
+       every shadow register, a steep-curve frame
+
+Results
+-------
+
+Figures from ``signoff run --only lock,design,bench,mutants,coverage`` on
+commit ``a2eae0f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 10 of 10 runs pass, 4.9 s in all on RTL
+   * - coverage
+     - 99.7% of lines, 98.9% of branches
+   * - mutants
+     - 29 of 30 over all modules, 19 of 20 in control logic, at the default
+       draw and at ``--seed 2``
+   * - gate level
+     - all runs pass on the synthesized and the clone-stage netlists from three
+       random starts and all ones (a configuration pointing at the clone
+       database; the final netlist is not yet simulated)
+
+Surviving mutants
+-----------------
+
+Each survivor was traced to the ports. These four change nothing that the
+interface specification defines, so no test can catch them without a rule
+the specification does not make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - window filter, address bit of the above-line window write at a line
+       start (default draw)
+     - the stale sample is overwritten one cycle later. It reaches the output
+       only with less than two cycles of horizontal blanking, which is a
+       timing-rule break with undefined data.
+   * - shadow bank, ``answer`` inverted as the load condition of
+       ``response_data`` (default draw)
+     - the result is sampled at a later instant of the same outstanding read.
+       The only register that can change during a read is the pending flag
+       at a swap, for which either value is allowed.
+   * - pixel line buffer, reset value of ``read_done[1]`` (``--seed 2``)
+     - the capture register it loads during reset is read again before any
+       output uses it
+   * - frame timing, ``replay_first`` not reset (``--seed 2``)
+     - it can be high only inside reset, where every register that reads it is
+       held or reloaded before use
+
+Weaknesses
+----------
+
+The bench does not check ``scan_out``, the output of a one-line frame or the
+saturation of the measured period at 65,535 cycles. The window that catches
+the missing reset of ``request_seen`` depends on the ring clock's phase, which
+is fixed for each run name. The scan chains are tested by the scan flush
+simulation, not by the bench.
