@@ -348,6 +348,44 @@ M1 and M2 and straps down to the SRAM M4 stripes. Feed points are bumps on M9 at
 a 50 um pitch for each rail. The static drop must stay within 3% for each rail,
 with 2 mW for each SRAM.
 
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the block's registers. At
+1.0 GHz with 30 ps of setup uncertainty, every port path has one register and
+a short buffer chain inside the block, so the inside share is what remains of
+the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside, before setup and uncertainty
+   * - ``pix_in_*`` to input register
+     - 400 ps
+     - 570 ps
+   * - output register to ``pix_out_*``
+     - 500 ps
+     - 470 ps
+   * - ``fab_in_*`` to fabric stage 1
+     - 550 ps
+     - 420 ps
+   * - fabric stage 2 to ``fab_out_*``
+     - 450 ps
+     - 520 ps
+   * - ``ring_in_*`` to falling-edge register
+     - 4 ns
+     - 700 ps (half period less 300 ps)
+   * - ring register to ``ring_out_*``
+     - 4 ns
+     - 5.7 ns
+
+Every arithmetic stage gets 500 to 750 ps of logic. With about 50 ps of
+clock-to-output, 30 ps of uncertainty, 15 ps of setup and the 5% late derate,
+a 1.0 ns cycle leaves about 850 ps, so the longest stage keeps some margin for
+wires and the shortest stays within 250 ps of it.
+
 Clock tree
 ----------
 

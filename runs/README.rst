@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are setup
+at the SS corner in ``func`` with 5% derate and 30 ps uncertainty, from the
+flow's own timer (placement and global-route parasitics, not extracted), so
+they are estimates until sign-off runs. Hold is the flow's figure with both
+corners loaded. Areas are standard cells without the six SRAMs (8,427 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - RTL ``ea28223``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 61,382
+     - 7,470
+     - ``synth_first.rst``
+   * - RTL ``541d5fb``
+     - placement
+     - -14.2
+     - -302.0
+     - not repaired
+     -
+     -
+     - 72,642
+     - 8,978
+     - ``place_stage_balance.rst``
+   * - RTL ``2266e2f``
+     - placement
+     - -8.1
+     - -99.5
+     - not repaired
+     -
+     -
+     - 72,399
+     - 8,969
+     - ``place_stage_balance.rst``
+   * - RTL ``2266e2f``
+     - clone
+     - -3.5
+     - -41.7
+     - not repaired
+     -
+     -
+     - 72,672
+     - 9,065
+     - ``clone.rst``
+   * - RTL ``2266e2f``
+     - clock tree
+     - -5.4
+     - -15.3
+     - +4.8
+     -
+     -
+     - 80,374
+     - 10,015
+     -
+   * - RTL ``2266e2f``
+     - global route
+     -
+     -
+     -
+     - 0
+     -
+     - 
+     -
+     -
+   * - RTL ``2266e2f``
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
