@@ -263,8 +263,8 @@ Table swap
 ----------
 
 The shadow bank holds 16 x (16 + 12) expander bits, 32 x 12 gain bits,
-64 x 12 chroma bits and 12 x 16 matrix bits, 1,792 bits in all, and the active
-bank the same again. A write to the commit register sets the pending flag. At
+64 x 12 chroma bits, 9 x 16 matrix bits and 3 x 13 offset bits, 1,783 bits
+in all, and the active bank the same again. A write to the commit register sets the pending flag. At
 the next input ``pix_in_sof`` the active bank loads every shadow value in one
 cycle and the flag clears. The first output line of a frame leaves during its
 second input line, and the vertical blanking is at least a line period plus 32
