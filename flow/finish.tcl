@@ -15,7 +15,7 @@ check_placement -verbose
 save_stage final
 write_def $dir/itm.def
 exec klayout -zz -r flow/lib/gds.py -rd layout_def=$dir/itm.def -rd gds=$dir/itm.gds \
-    -rd platform=$platform -rd cell_gds [join $gds_files ,] >@ stdout 2>@ stderr
+    -rd platform=$platform -rd cell_gds=[join $gds_files ,] >@ stdout 2>@ stderr
 
 # timing and the drop on extracted parasitics
 define_process_corner -ext_model_index 0 X

@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement, so only the placed netlist connects scan_in and scan_out"
+
+# bumps on M9 at a 50 um pitch for each rail, on the rail's own straps
+[power]
+sources.VDD = [["M9", 7.48, 21.80], ["M9", 7.48, 71.80], ["M9", 7.48, 121.80], ["M9", 57.48, 21.80], ["M9", 57.48, 71.80], ["M9", 57.48, 121.80], ["M9", 107.48, 21.80], ["M9", 107.48, 71.80], ["M9", 107.48, 121.80], ["M9", 157.48, 21.80], ["M9", 157.48, 71.80], ["M9", 157.48, 121.80], ["M9", 207.48, 21.80], ["M9", 207.48, 71.80], ["M9", 207.48, 121.80]]
+sources.VSS = [["M9", 30.08, 21.80], ["M9", 30.08, 71.80], ["M9", 30.08, 121.80], ["M9", 80.08, 21.80], ["M9", 80.08, 71.80], ["M9", 80.08, 121.80], ["M9", 130.08, 21.80], ["M9", 130.08, 71.80], ["M9", 130.08, 121.80], ["M9", 180.08, 21.80], ["M9", 180.08, 71.80], ["M9", 180.08, 121.80]]
