@@ -24,12 +24,6 @@ modes = ["func"]
 reason = "each reset input enters a three-stage reset synchronizer in every domain that it clears"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "while shifting every flop takes SI, so the reset synchronizers do not sample the reset inputs"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.request_level_reg", "u_shadow_bank.ack_level_reg", "u_shadow_bank.pending_level_reg"]
 reason = "request, acknowledge and pending are levels of a four-phase handshake, each through a three-stage synchronizer"
