@@ -28,6 +28,7 @@ module itm_shadow_bank (
     logic        bank_reset;
     logic        request_sync;
     logic        request_seen;
+    logic        respond;
     logic        start;
     logic        answer;
     logic        register_write;
@@ -63,17 +64,19 @@ module itm_shadow_bank (
     );
 
     assign start = request_sync & ~request_seen;
-    assign register_write = start & write_load;
+    assign register_write = answer & write_load;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             request_seen <= 1'b0;
             answer <= 1'b0;
+            respond <= 1'b0;
             ack_level <= 1'b0;
         end else begin
             request_seen <= request_sync;
             answer <= start;
-            if (answer) begin
+            respond <= answer;
+            if (respond) begin
                 ack_level <= 1'b1;
             end else if (!request_sync) begin
                 ack_level <= 1'b0;
@@ -86,18 +89,20 @@ module itm_shadow_bank (
         bank_reset <= reset;
     end
 
-    // the ring fields are sampled every cycle and settle long before the synchronized request rises, so the
-    // crossing ends on these flops. The slope, gain and chroma loads also carry pass-through, a cycle behind
-    // the gate enable, to keep the reset off 1,344 word inputs. Every reset lasts far longer than that cycle.
+    // the held ring fields are taken once, on the synchronized request, and acted on a cycle later. The slope,
+    // gain and chroma loads also carry pass-through, a cycle behind the gate enable, to keep the reset off
+    // 1,344 word inputs. Every reset lasts far longer than that cycle.
     always_ff @(posedge clk) begin
-        write_load <= request_write;
-        address_load <= request_addr;
-        data_load <= request_data[15:0];
+        if (start) begin
+            write_load <= request_write;
+            address_load <= request_addr;
+            data_load <= request_data[15:0];
+        end
         if (bank_reset) begin
             slope_load <= 12'd64;
             gain_load <= 12'd1024;
             chroma_load <= 12'd2048;
-        end else begin
+        end else if (start) begin
             slope_load <= request_data[27:16];
             gain_load <= request_data[11:0];
             chroma_load <= request_data[11:0];
@@ -279,7 +284,7 @@ module itm_shadow_bank (
     end
 
     always_ff @(posedge clk) begin
-        if (answer) begin
+        if (respond) begin
             response_data <= readback;
         end
     end
