@@ -91,6 +91,7 @@ set record [open $dir/clones.tsv w]
 puts $record "# register clones of the clone stage: original, clone, loads and worst slack in ps before the split"
 puts $record "original\tclone\tloads_before\tslack_before_ps\tloads_moved"
 set clone_count 0
+set chain_clones {}
 foreach candidate $candidates {
     lassign $candidate slack inst loads tree spread
     set count [expr {min(4, max(2, int(ceil([llength $loads] / double($loads_per_copy)))))}]
@@ -134,6 +135,20 @@ foreach candidate $candidates {
             $iterm disconnect
             $iterm connect [expr {$polarity ? $inverted_net : $true_net}]
         }
+
+        # the clone joins the chain just ahead of its original, through an inverter, so the original's scan bit is unchanged
+        if {$inverted_net eq ""} {
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] "${name}_clone${number}_inverter"]
+            [$inverter findITerm A] connect $true_net
+            set inverted_net [odb::dbNet_create $block "${name}_clone${number}_q"]
+            [$inverter findITerm Y] connect $inverted_net
+            $inverter setLocation $cx $cy
+            $inverter setPlacementStatus PLACED
+        }
+        [$inst findITerm SI] disconnect
+        [$inst findITerm SI] connect $inverted_net
+        dict lappend chain_clones [verilog_name $name] [verilog_name [$clone getName]]
+
         puts $record [format "%s\t%s\t%d\t%.1f\t%d" [verilog_name $name] [verilog_name [$clone getName]] [llength $loads] $slack [llength $members]]
         incr clone_count
     }
@@ -158,6 +173,29 @@ foreach candidate $candidates {
 }
 close $record
 puts "clone: $clone_count clones of [llength $candidates] registers"
+
+# chain list with each clone ahead of its original, holding the same bit
+set in [open $build/scan_chains.txt]
+set out [open $dir/scan_chains.txt w]
+set chain -1
+while {[gets $in line] >= 0} {
+    if {[string match "#*" $line] || [string match "chain *" $line]} {
+        puts $out $line
+        continue
+    }
+    lassign $line line_chain position instance clock edge inverted
+    if {$line_chain != $chain} {
+        set chain $line_chain
+        set next 0
+    }
+    set members [expr {[dict exists $chain_clones $instance] ? [dict get $chain_clones $instance] : {}}]
+    foreach member [concat $members [list $instance]] {
+        puts $out "$chain $next $member $clock $edge $inverted"
+        incr next
+    }
+}
+close $in
+close $out
 
 # rebuffer, repair and legalize as after placement
 estimate_parasitics -placement

@@ -67,15 +67,18 @@ while {[gets $in line] >= 0} {
     }
     set source [dict get $registers $original]
     set copy [dict get $registers $clone]
-    set same [expr {[cell_function $source] eq [cell_function $copy]}]
-    foreach term {D CLK SE SI} {
+    set differs {}
+    if {[cell_function $source] ne [cell_function $copy]} { lappend differs cell }
+    # the scan input differs by design, because the clone sits ahead of its original in the chain
+    foreach term {D CLK SE} {
         set net [[$source findITerm $term] getNet]
-        if {$net eq "NULL" || [signal_source $net] ne [signal_source [[$copy findITerm $term] getNet]]} { set same 0 }
+        if {$net eq "NULL" || [signal_source $net] ne [signal_source [[$copy findITerm $term] getNet]]} { lappend differs $term }
     }
+    set same [expr {![llength $differs]}]
     if {!$same} { incr broken }
     lassign [loads_and_slack $source] original_loads original_slack
     lassign [loads_and_slack $copy] clone_loads clone_slack
-    lappend rows [list $original $clone $loads_before $slack_before $original_loads $original_slack $clone_loads $clone_slack $same]
+    lappend rows [list $original $clone $loads_before $slack_before $original_loads $original_slack $clone_loads $clone_slack $differs]
 }
 close $in
 if {![llength $rows]} { fail "$listing lists no clone" }
@@ -84,12 +87,12 @@ set out [open $report w]
 puts $out [format "%-64s %-10s %8s %9s %8s %9s %8s %9s %s" register clone "loads" "slack" "kept" "slack" "moved" "slack" equivalent]
 puts $out [format "%-64s %-10s %8s %9s %8s %9s %8s %9s" "" "" before "before" after after clone clone]
 foreach row $rows {
-    lassign $row original clone loads_before slack_before original_loads original_slack clone_loads clone_slack same
+    lassign $row original clone loads_before slack_before original_loads original_slack clone_loads clone_slack differs
     regexp {_clone[0-9]+$} $clone suffix
     puts $out [format "%-64s %-10s %8d %9.1f %8d %9.1f %8d %9.1f %s" $original $suffix $loads_before $slack_before \
-        $original_loads $original_slack $clone_loads $clone_slack [expr {$same ? "yes" : "NO"}]]
+        $original_loads $original_slack $clone_loads $clone_slack [expr {[llength $differs] ? "NO ([join $differs {, }])" : "yes"}]]
 }
 close $out
 puts [exec cat $report]
-if {$broken} { fail "$broken clones differ from their register in function, data, clock, scan enable or scan input" }
-puts "CLONES PASS: [llength $rows] clones take the function, D, CLK, SE and SI of their register"
+if {$broken} { fail "$broken clones differ from their register in function, data, clock or scan enable" }
+puts "CLONES PASS: [llength $rows] clones take the function, D, CLK and SE of their register"

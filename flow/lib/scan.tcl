@@ -146,7 +146,7 @@ proc scan_stitch {chain_count compute_clock ring_clock column_width chain_file} 
     lappend chains [scan_units $ring]
 
     set out [open $chain_file w]
-    puts $out "# scan chains of the placed block, in shift order, written by the place stage"
+    puts $out "# scan chains of the block, in shift order, written by the place stage and again with the clones by the clone stage"
     puts $out "# the flop holds the scan_in bit inverted where inverted is 1"
     puts $out "chain position instance clock edge inverted"
     set links {}
