@@ -17,8 +17,9 @@ write_def $dir/itm.def
 exec klayout -zz -r flow/lib/gds.py -rd layout_def=$dir/itm.def -rd gds=$dir/itm.gds \
     -rd platform=$platform -rd cell_gds=[join $gds_files ,] >@ stdout 2>@ stderr
 
-# timing and the drop on extracted parasitics
+# timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $dir/itm.spef
+read_spef $dir/itm.spef
 report_stage final

@@ -28,9 +28,12 @@ foreach net [get_nets {scan_in[*]}] {
 # ring links must hold for 300 ps at the fast corner
 scan_hold $links 7 HB4xp67_ASAP7_75t_R 16
 
-# electrical repair and legal placement
+# electrical repair and legal placement; the resizer leaves nets under case analysis alone,
+# so scan_en is released while its 8,000 loads get a buffer tree
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns 100
 detailed_placement

@@ -28,4 +28,6 @@ save_stage route
 write_def $dir/itm.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $dir/itm.spef
+read_spef $dir/itm.spef
 report_stage route

@@ -89,7 +89,7 @@ proc std_cell_area {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
         set area [expr {$area + [$master getWidth] * [$master getHeight]}]
         incr count
     }
@@ -110,6 +110,7 @@ proc report_stage {stage} {
     set macro_area 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
         set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
