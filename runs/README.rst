@@ -5,7 +5,7 @@ One row for each run of the flow that decided something. WNS and TNS are setup
 at the SS corner in ``func`` with 5% derate and 30 ps uncertainty, from the
 flow's own timer (placement and global-route parasitics, not extracted), so
 they are estimates until sign-off runs. Hold is the flow's figure with both
-corners loaded. Areas are standard cells without the six SRAMs (8,427 um2).
+corners loaded, except in the sign-off row. Areas are standard cells without the six SRAMs (8,427 um2).
 
 .. list-table::
    :header-rows: 1
@@ -72,21 +72,31 @@ corners loaded. Areas are standard cells without the six SRAMs (8,427 um2).
      -
    * - RTL ``2266e2f``
      - global route
-     -
-     -
-     -
+     - -0.3
+     - -0.3
+     - +5.0
      - 0
      -
-     - 
-     -
+     - 80,518
+     - 10,032
      -
    * - RTL ``2266e2f``
      - detailed route
-     -
-     -
-     -
-     -
+     - -0.3
+     - -0.3
+     - +5.0
      - 0
+     - 0
+     - 80,518
+     - 10,032
      -
-     -
-     -
+   * - RTL ``2266e2f``, sign-off
+     - final, extracted
+     - +5.9
+     - 0
+     - -166.6 (shift, FF); -1.7 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 76,304
+     - 10,032
+     - ``signoff_first_pass.rst``

@@ -71,3 +71,43 @@ of its original through an inverter and writes its own chain list. On a trial
 clone run in a separate build folder, all eight chains returned the pattern.
 
 None of these fixes has been through a whole run yet.
+
+Report excerpts
+---------------
+
+The tightest setup path at SS in ``func`` runs from the delayed chroma into
+the first matrix stage (``timing/func/SS/setup.rpt``):
+
+.. code-block:: text
+
+   0.0059 g_lane[0].u_lane.align[1].delay_chroma[7]_reg -> g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][108]_reg
+   0.0062 g_lane[0].u_lane.align[1].delay_chroma[7]_reg -> g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][106]_reg
+   0.0070 g_lane[0].u_lane.align[1].delay_chroma[7]_reg -> g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][45]_reg
+
+Global routing of the same block ended with no overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              573623        251985           43.93%             0 /  0 /  0
+   M3              773411        274514           35.49%             0 /  0 /  0
+   M4              597777        119466           19.99%             0 /  0 /  0
+   M5              663774         63035            9.50%             0 /  0 /  0
+   M6              504081         43297            8.59%             0 /  0 /  0
+   M7              509647           547            0.11%             0 /  0 /  0
+
+Detailed routing converged to 0 violations in 24 minutes on 8 threads. The
+drop analysis fed VDD at 15 and VSS at 12 bump points on M9 and reported
+17.7 mV (2.53%).
+
+Own checks on the final netlist and database
+--------------------------------------------
+
+.. code-block:: text
+
+   STAGES PASS: spread 185.7 ps   (tightest stage01 at 16.7 ps)
+   SLVT PASS: 4.7% of 76304 cells, limit 35%
+   RESET XCHECK PASS: 7 control outputs known in 3160 samples after both resets, rst_n alone, ring_rst_n alone
+
+The scan flush was not run on this netlist, because its clone flops sit in no
+chain. It passed on the trial clone netlist with the clones linked.
