@@ -57,7 +57,8 @@ Results
 -------
 
 Figures from ``signoff run --only lock,design,bench,mutants,coverage`` on
-commit ``a2eae0f``.
+commit ``a2eae0f``, repeated with the same survivors after the shadow bank
+change of ``12b0b60``.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +73,9 @@ commit ``a2eae0f``.
      - 29 of 30 over all modules, 19 of 20 in control logic, at the default
        draw and at ``--seed 2``
    * - gate level
-     - all runs pass on the synthesized and the clone-stage netlists from three
-       random starts and all ones (a configuration pointing at the clone
-       database; the final netlist is not yet simulated)
+     - all runs pass on the synthesized and the routed netlists from three
+       random starts and all ones (whole sign-off run on the block of
+       ``2dc85c5``)
 
 Surviving mutants
 -----------------
@@ -93,7 +94,7 @@ the specification does not make.
      - the stale sample is overwritten one cycle later. It reaches the output
        only with less than two cycles of horizontal blanking, which is a
        timing-rule break with undefined data.
-   * - shadow bank, ``answer`` inverted as the load condition of
+   * - shadow bank, ``respond`` inverted as the load condition of
        ``response_data`` (default draw)
      - the result is sampled at a later instant of the same outstanding read.
        The only register that can change during a read is the pending flag
