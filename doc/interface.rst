@@ -73,7 +73,7 @@ Pixel stream
 ------------
 
 The timing rules for the input (widths, blanking, periods) are in the
-specification (doc/plan.rst, Frames and lines). Only the flags of the sampled
+specification (Frames and lines). Only the flags of the sampled
 cycles with ``pix_in_valid`` high are read. ``pix_in_y`` lane 0 is the leftmost
 pixel of each pair.
 

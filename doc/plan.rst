@@ -10,7 +10,7 @@ coefficients on ``ring_clk``. The block is one flat level on ASAP7 with six
 ``fakeram_256x128`` line buffers.
 
 Ports, registers and the ring protocol are defined in the interface
-specification (doc/interface.rst). This document fixes the arithmetic, the
+specification. This document fixes the arithmetic, the
 timing, the memories, the floorplan and the clocking.
 
 Data flow
