@@ -100,3 +100,17 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 76,304
      - 10,032
      - ``signoff_first_pass.rst``
+   * - ``591f678`` (``make ci`` in a clean clone)
+     - placement
+     - -6.6
+     - -93.8
+     - not repaired
+     -
+     -
+     - 72,973
+     - 9,074
+     - ``signoff_first_pass.rst``
+
+The last row is the first placement with ``scan_en`` buffered and the shadow
+bank change. Its stage spread is 239.3 ps and its SLVT share 1.2%. It has not
+been taken past placement.
