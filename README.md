@@ -48,6 +48,10 @@ figures are one rebuild behind the sources.
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.py` |
 | Placed cells | about 50,000 | 76,304 | signoff placement |
 
+The scripted ECO stage on the routed database (for the last hold and skew
+misses) is not written yet, and `make signoff` has not been run end to end
+from a clean checkout; the whole run above was made stage by stage.
+
 `LANES` stays at 2: one lane would come nearer the planned 50,000 cells but
 halve the throughput (runs/synth_first.rst). The open items stand in
 `signoff/pending` with their figures. Runs and their records are in `runs/`.
