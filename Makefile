@@ -20,16 +20,18 @@ SIGNOFF := signoff
 
 B := $(BUILD_DIR)
 COMMON := flow/itm/setup.tcl flow/lib/common.tcl constraints/itm_func.sdc
+MODES := flow/lib/modes.tcl constraints/itm_shift.sdc
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/itm/setup.tcl
 FLOORPLAN_INPUTS := $(B)/synth/itm.v flow/floorplan.tcl flow/itm/floorplan.tcl flow/itm/pins.tcl $(COMMON)
 PLACE_INPUTS := $(B)/floorplan/itm.odb flow/place.tcl flow/lib/scan.tcl flow/itm/pins.tcl $(COMMON)
 CLONE_INPUTS := $(B)/place/itm.odb flow/clone.tcl $(COMMON)
-CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/itm/clock.tcl $(COMMON)
-ROUTE_INPUTS := $(B)/cts/itm.odb flow/route.tcl $(COMMON)
-FINAL_INPUTS := $(B)/route/itm.odb flow/finish.tcl flow/lib/gds.py $(COMMON)
+CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/itm/clock.tcl $(COMMON) $(MODES)
+ROUTE_INPUTS := $(B)/cts/itm.odb flow/route.tcl $(COMMON) $(MODES)
+ECO_INPUTS := $(B)/route/itm.odb flow/eco.tcl flow/itm/clock.tcl $(COMMON) $(MODES)
+FINAL_INPUTS := $(B)/eco/itm.odb flow/finish.tcl flow/lib/gds.py $(COMMON) $(MODES)
 
-.PHONY: synth floorplan place clone cts route finish ci-flow early checks png FORCE
+.PHONY: synth floorplan place clone cts route eco finish ci-flow early checks png FORCE
 
 synth: $(B)/synth/itm.v
 floorplan: $(B)/floorplan/itm.odb
@@ -37,6 +39,7 @@ place: $(B)/place/itm.odb
 clone: $(B)/clone/itm.odb
 cts: $(B)/cts/itm.odb
 route: $(B)/route/itm.odb
+eco: $(B)/eco/itm.odb
 finish: $(B)/final/itm.odb
 png: $(B)/place/itm.png
 
@@ -53,7 +56,8 @@ $(eval $(call input_hash,place,$(PLACE_INPUTS),$(B)/floorplan/itm.odb))
 $(eval $(call input_hash,clone,$(CLONE_INPUTS),$(B)/place/itm.odb))
 $(eval $(call input_hash,cts,$(CTS_INPUTS),$(B)/clone/itm.odb))
 $(eval $(call input_hash,route,$(ROUTE_INPUTS),$(B)/cts/itm.odb))
-$(eval $(call input_hash,final,$(FINAL_INPUTS),$(B)/route/itm.odb))
+$(eval $(call input_hash,eco,$(ECO_INPUTS),$(B)/route/itm.odb))
+$(eval $(call input_hash,final,$(FINAL_INPUTS),$(B)/eco/itm.odb))
 
 # run a stage, keep its log and its wall time
 define run_stage
@@ -81,6 +85,9 @@ $(B)/cts/itm.odb: $(B)/cts/inputs.sha256
 $(B)/route/itm.odb: $(B)/route/inputs.sha256
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
 
+$(B)/eco/itm.odb: $(B)/eco/inputs.sha256
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,eco)
+
 $(B)/final/itm.odb: $(B)/final/inputs.sha256
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,final)
 
@@ -102,7 +109,7 @@ early: $(B)/place/itm.odb
 # test command of the README: every step runs, and the last line counts them
 CI_CORES ?= 8
 CI_STEPS := ci-model ci-cases ci-function ci-flow ci-early
-.PHONY: ci $(CI_STEPS) signoff own-checks
+.PHONY: ci $(CI_STEPS) signoff own-checks own-negative
 
 ci:
 	@passed=0; failed=0; \
@@ -129,6 +136,7 @@ signoff: $(B)/final/itm.odb
 	@status=0; \
 	$(SIGNOFF) run signoff/itm.toml -j $(CI_CORES) --out build/signoff/itm || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-negative || status=1; \
 	exit $$status
 
 own-checks: $(B)/final/itm.odb
@@ -136,3 +144,7 @@ own-checks: $(B)/final/itm.odb
 	python3 scripts/reset_xcheck.py $(B)/final/itm.v --work $(B)/sim/reset 2>&1 | tee $(B)/final/reset_xcheck.log
 	STAGE_DB=$(B)/final/itm.odb $(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(B)/final/stage_report.log
 	python3 scripts/slvt_share.py $(B)/final/itm.v | tee $(B)/final/slvt_share.txt
+
+# each own check on a deliberately broken copy of the results must fail
+own-negative: $(B)/clone/itm.odb
+	python3 tests/own/negative.py --build $(B) --work build/own_negative

@@ -393,7 +393,8 @@ Clock tree
 trunk. The lane valids, the table swap and the shadow words have their own clock
 gates. Every port register (pixel input and output, both fabric stages) sits on
 an ungated leaf and holds its data with an enable mux, because port registers
-must arrive within 30 ps of the mean clock arrival. The SRAM clock pins join the
+must arrive within 5% of the period (50 ps) of the mean clock arrival at every
+corner. The SRAM clock pins join the
 register tree after the tree is built. The ``ring_clk`` tree is local to the west
 edge.
 

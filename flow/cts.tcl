@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/modes.tcl
 source flow/itm/clock.tcl
 set dir [stage_dir cts]
 open_stage clone
@@ -24,13 +25,19 @@ report_clock_skew > $dir/skew_before_repair.txt
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew > $dir/skew.txt
+report_clock_min_period > $dir/min_period.txt
+report_stage cts
+
+# then the scan ports and chain links in the shift mode, whose ring links carry 300 ps of hold uncertainty
+repair_shift_hold 20
 set_dont_use $dont_use
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-report_clock_skew > $dir/skew.txt
-report_clock_min_period > $dir/min_period.txt
-report_stage cts
+puts [format "shift: worst hold %.1f ps after legalisation" [worst_slack -min]]
 save_stage cts
 write_def $dir/itm.def

@@ -1,7 +1,11 @@
 source flow/lib/common.tcl
+source flow/lib/modes.tcl
 set dir [stage_dir final]
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
+
+# antenna rules on the final routing
+check_antennas -report_file $dir/antenna.rpt
 
 # fill and supplies
 set fillers {}
@@ -23,3 +27,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $dir/itm.spef
 read_spef $dir/itm.spef
 report_stage final
+
+# the shift mode's worst slacks on the same parasitics
+read_shift_sdc
+set shift [open $dir/shift_timing.txt w]
+puts $shift [format "%-18s %.1f\n%-18s %.1f" shift_wns_ps [worst_slack -max] shift_whs_ps [worst_slack -min]]
+close $shift
+report_checks -path_delay min -group_path_count 10 -format end > $dir/shift_hold_paths.txt

@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 repair_design
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -skip_last_gasp -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 set_dont_use $dont_use
 global_route -start_incremental
 detailed_placement
@@ -21,7 +21,6 @@ report_stage global_route
 
 # detailed route
 detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $dir/antenna.rpt
 
 # the database is written ahead of extraction, which drops the router's patches
 save_stage route

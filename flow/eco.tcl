@@ -1,0 +1,217 @@
+source flow/lib/common.tcl
+source flow/lib/modes.tcl
+source flow/itm/clock.tcl
+set dir [stage_dir eco]
+set ::clock_tree_built 1
+open_stage route
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+
+# parasitics extracted from the routing, read for each corner as sign-off reads them
+proc read_extracted {file} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $file
+    foreach corner {ss ff} { read_spef -corner $corner $file }
+}
+
+# worst slacks of the mode in force, and its shortest hold paths
+proc eco_figures {label} {
+    global dir
+    set figures [dict create setup_ps [format %.1f [worst_slack -max]] hold_ps [format %.1f [worst_slack -min]]]
+    report_checks -path_delay min -group_path_count 10 -format end > $dir/hold_$label.txt
+    foreach {key value} $figures { puts [format "eco %-12s %-9s %s" $label $key $value] }
+    return $figures
+}
+
+# every instance's master, place and status, to find what the edits touched
+proc snapshot {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+# registers on the paths of the pixel and fabric ports, through any logic between
+proc port_path_registers {} {
+    set found {}
+    set seen {}
+    set pending {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![regexp {^(pix|fab)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        lappend pending [list [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]]
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net direction
+        if {[dict exists $seen $direction,[$net getName]]} continue
+        dict set seen $direction,[$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {($direction eq "forward") == [$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$inst findITerm CLK] ne "NULL"} {
+                if {[string match ICG* [$master getName]]} continue
+                dict set found [$inst getName] $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} continue
+                if {($direction eq "forward") == [$other isOutputSignal]} { lappend pending [list [$other getNet] $direction] }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# clock latency of a register at the slow corner, midway between early and late: the late arrival carries the 5% derate
+proc slow_latency {inst} {
+    return [expr {[get_property [get_pins [verilog_name [$inst getName]]/CLK] arrival_max_rise] / 1.05}]
+}
+
+# the net at the top of a clock net's buffer chain: the clock port, or a clock gate's output
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    error "eco: no clock root above [$net getName]"
+}
+
+# port registers further than the limit from the mean clock arrival. A late one moves to a leaf nearby,
+# on the same ungated branch, whose registers sit near the mean, or else its leaf driver is upsized; an early
+# one gets a buffer ahead of its clock pin. The limit allows for this estimate reading about 5 ps above sign-off's.
+proc repair_port_skew {limit reach} {
+    global dir clock_buffers
+    set mean [mean_clock_arrival clk ss]
+    set registers [port_path_registers]
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        dict lappend leaves [$net getName] [slow_latency $inst]
+    }
+    set strongest [lindex $clock_buffers end]
+    set log [open $dir/port_skew.txt w]
+    puts $log [format "mean clock arrival at SS %.1f ps, %d port registers, limit %.0f ps" $mean [llength $registers] $limit]
+    set changed 0
+    foreach inst $registers {
+        set offset [expr {[slow_latency $inst] - $mean}]
+        if {abs($offset) <= $limit} continue
+        set name [verilog_name [$inst getName]]
+        set pin [$inst findITerm CLK]
+        lassign [$inst getLocation] px py
+        incr changed
+        if {$offset < 0} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+                -location [list [to_um $px] [to_um $py]] -buffer_name port_skew
+            puts $log [format "%s %+.1f ps: buffer ahead of the clock pin" $name $offset]
+            continue
+        }
+        set root [clock_root [$pin getNet]]
+        set best {}
+        dict for {leaf_name latencies} $leaves {
+            set leaf [expr {[tcl::mathfunc::max {*}$latencies] - $mean}]
+            if {abs($leaf) > $limit / 2} continue
+            set net [[ord::get_db_block] findNet $leaf_name]
+            if {[clock_root $net] ne $root} continue
+            set driver ""
+            foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+            if {$driver eq ""} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+            if {$distance > [to_dbu $reach]} continue
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net $leaf] }
+        }
+        if {$best ne ""} {
+            lassign $best distance net leaf
+            lappend ::eco_nets [$pin getNet] $net
+            $pin disconnect
+            $pin connect $net
+            puts $log [format "%s %+.1f ps: clock pin moved to %s (%+.1f ps), driver %.1f um away" \
+                $name $offset [$net getName] $leaf [to_um $distance]]
+            continue
+        }
+        set driver ""
+        foreach other [[$pin getNet] getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        set master [[$driver getMaster] getName]
+        if {$master ne $strongest} {
+            $driver swapMaster [[ord::get_db] findMaster $strongest]
+            puts $log [format "%s %+.1f ps: leaf driver %s upsized from %s" $name $offset [$driver getName] $master]
+        } else {
+            puts $log [format "%s %+.1f ps: no nearby leaf and its driver is already the strongest" $name $offset]
+        }
+    }
+    close $log
+    puts "eco: $changed port registers beyond $limit ps of the mean"
+}
+
+read_extracted $dir/before.spef
+set before_figures [eco_figures func_before]
+set before [snapshot]
+
+# func first: port skew, then setup and hold; the shift mode's hold last (see read_shift_sdc)
+set ::eco_nets {}
+global_route -start_incremental
+repair_port_skew 45 20
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+if {[dict get $before_figures setup_ps] < 0} { repair_timing -setup -skip_last_gasp -repair_tns 100 }
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+eco_figures func_repaired
+repair_shift_hold 10
+set_dont_use $dont_use
+
+# only new and resized cells move in legalisation
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# nets whose pins were added, resized or moved lose their wires and are routed again
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+}
+foreach name [dict keys $before] {
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} { error "eco: $name was removed, which this stage does not route" }
+}
+# clock pins moved to another leaf: both leaves are routed again
+foreach net $::eco_nets { dict set touched [$net getName] $net }
+set count [dict size $touched]
+puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, $count nets touched"
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+
+# incremental detailed routing of the touched nets alone broke connectivity on untouched ones, so every
+# signal and clock net is routed again in the guides just made
+if {$count} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+save_stage eco
+write_def $dir/itm.def
+
+# the func figures of the routed ECO come from the final stage, which reads the func SDC afresh
+read_extracted $dir/itm.spef
+eco_figures shift_after
