@@ -142,7 +142,7 @@ signoff: $(B)/final/itm.odb
 own-checks: $(B)/final/itm.odb
 	python3 scripts/scan_flush.py $(B)/final/itm.v $(B)/clone/scan_chains.txt --work $(B)/sim/scan 2>&1 | tee $(B)/final/scan_flush.log
 	python3 scripts/reset_xcheck.py $(B)/final/itm.v --work $(B)/sim/reset 2>&1 | tee $(B)/final/reset_xcheck.log
-	STAGE_DB=$(B)/final/itm.odb $(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(B)/final/stage_report.log
+	STAGE_DB=$(B)/final/itm.odb STAGE_SPEF=$(B)/final/itm.spef $(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(B)/final/stage_report.log
 	python3 scripts/slvt_share.py $(B)/final/itm.v | tee $(B)/final/slvt_share.txt
 
 # each own check on a deliberately broken copy of the results must fail

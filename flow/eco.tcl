@@ -151,19 +151,127 @@ proc repair_port_skew {limit reach} {
     puts "eco: $changed port registers beyond $limit ps of the mean"
 }
 
+# register clock pins whose slew at SS passes the limit: the leaf driver is upsized, or where it is the
+# strongest already, the far sinks get a buffer of their own. A gated leaf that spans the die degrades
+# the slew at its far sinks. Port registers are never split off, since a buffer would move them late.
+proc repair_clock_slew {limit} {
+    global dir clock_buffers
+    set far {}
+    set leaf_of {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max_rise] <= $limit} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [get_nets -of_objects $pin]
+        dict lappend far [get_full_name $net] $pin
+        dict set leaf_of [get_full_name $net] $net
+    }
+    set ports {}
+    foreach inst [port_path_registers] { dict set ports [$inst getName] 1 }
+    set strongest [lindex $clock_buffers end]
+    set log [open $dir/clock_slew.txt w]
+    dict for {name pins} $far {
+        set net [sta::sta_to_db_net [dict get $leaf_of $name]]
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master] && $master ne $strongest} {
+            $driver swapMaster [[ord::get_db] findMaster $strongest]
+            puts $log [format "%s: %d sinks over %.0f ps at SS, driver upsized from %s" $name [llength $pins] $limit $master]
+            continue
+        }
+        set x 0
+        set y 0
+        set port_sinks 0
+        foreach pin $pins {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[dict exists $ports [$inst getName]]} { incr port_sinks }
+            lassign [$inst getLocation] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        if {$port_sinks} {
+            puts $log [format "%s: %d sinks over %.0f ps at SS, %d of them port registers, left as they are" $name [llength $pins] $limit $port_sinks]
+            continue
+        }
+        set count [llength $pins]
+        lappend ::eco_nets $net
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -buffer_name clock_slew \
+            -location [list [to_um [expr {$x / $count}]] [to_um [expr {$y / $count}]]]
+        puts $log [format "%s: %d sinks over %.0f ps at SS get their own buffer" $name $count $limit]
+    }
+    close $log
+    puts "eco: [dict size $far] clock nets over the slew limit"
+}
+
+proc port_net {port} {
+    return [get_nets [verilog_name [[[sta::sta_to_db_port $port] getNet] getName]]]
+}
+
+# the SI pin that a scan input reaches through its buffers and delay cells
+proc scan_input_sink {port} {
+    set net [port_net $port]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} { error "eco: [get_full_name $port] reaches [llength $loads] pins on [get_full_name $net]" }
+        set cell [get_cells -of_objects [lindex $loads 0]]
+        if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} { return [lindex $loads 0] }
+        set net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+    }
+    error "eco: no flop behind [get_full_name $port]"
+}
+
+proc early_arrival {pin} {
+    return [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
+}
+
+# each scan input reaches its first flop through at least the given data delay at FF. In shift the clock
+# gates' SE is held at 1, and OpenSTA then passes no edge through them, so this session's mean arrival
+# leaves the gated registers out and lands about 20 ps later than sign-off's, which times them.
+proc delay_scan_inputs {target} {
+    global dir
+    set log [open $dir/scan_inputs.txt w]
+    foreach port [get_ports scan_in*] {
+        set entry [lindex [get_pins -of_objects [port_net $port] -filter "direction == input"] 0]
+        for {set added 0} {$added < 12} {incr added} {
+            set sink [scan_input_sink $port]
+            set delay [expr {[early_arrival $sink] - [early_arrival $entry]}]
+            if {$delay >= $target} break
+            set flop [sta::sta_to_db_inst [get_cells -of_objects $sink]]
+            lassign [$flop getLocation] px py
+            insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $sink]] \
+                -buffer_name scan_delay -location [list [to_um $px] [to_um $py]]
+        }
+        puts $log [format "%s: %d delay cells added, %.1f ps to %s" [get_full_name $port] $added $delay [get_full_name $sink]]
+        if {$delay < $target} { error "eco: [get_full_name $port] has only $delay ps after $added delay cells" }
+    }
+    close $log
+}
+
 read_extracted $dir/before.spef
 set before_figures [eco_figures func_before]
 set before [snapshot]
 
-# func first: port skew, then setup and hold; the shift mode's hold last (see read_shift_sdc)
+# func first: clock slew, port skew, then setup and hold; the shift mode's hold last (see read_shift_sdc)
 set ::eco_nets {}
 global_route -start_incremental
+repair_clock_slew 62
 repair_port_skew 45 20
+
+# clone flops joined the scan_en tree after its repair; scan_en is released from case analysis for this,
+# and the margin covers the second routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[dict get $before_figures setup_ps] < 0} { repair_timing -setup -skip_last_gasp -repair_tns 100 }
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+# the second routing costs some picoseconds of setup, so setup is repaired to a margin; buffers stay,
+# because this stage routes no net whose cells were removed
+repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 eco_figures func_repaired
 repair_shift_hold 10
+delay_scan_inputs 130
 set_dont_use $dont_use
 
 # only new and resized cells move in legalisation

@@ -110,7 +110,79 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 72,973
      - 9,074
      - ``signoff_first_pass.rst``
+   * - ``def5bff``
+     - placement
+     - -6.6
+     - -93.8
+     - not repaired
+     -
+     -
+     - 72,973
+     - 9,074
+     - ``signoff_second_pass.rst``
+   * - ``def5bff``
+     - clone
+     - -4.7
+     - -38.0
+     - not repaired
+     -
+     -
+     - 73,184
+     - 9,161
+     -
+   * - ``def5bff``
+     - clock tree
+     - -1.6
+     - -1.9
+     - -90.1 (func, repaired at route); +20.0 (shift)
+     -
+     -
+     - 80,730
+     - 10,097
+     -
+   * - ``def5bff``
+     - global route
+     - 0.0
+     - 0.0
+     - +9.8
+     - 0
+     -
+     - 82,403
+     - 10,271
+     -
+   * - ``def5bff``
+     - detailed route, extracted
+     - +2.0
+     - 0.0
+     - -0.4
+     - 0
+     - 0
+     - 82,403
+     - 10,271
+     -
+   * - ``def5bff``
+     - ECO and final, extracted
+     - -5.9
+     - -13.0
+     - +1.4 (func); +12.4 (shift)
+     - 0
+     - 0
+     - 82,452
+     - 10,276
+     -
+   * - ``def5bff``, sign-off
+     - final, extracted
+     - -5.9
+     - -13.0
+     - -74.1 (shift, SS); +0.5 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 78,238
+     - 10,276
+     - ``signoff_second_pass.rst``
 
-The last row is the first placement with ``scan_en`` buffered and the shadow
-bank change. Its stage spread is 239.3 ps and its SLVT share 1.2%. It has not
-been taken past placement.
+The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
+shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``
+rows are the same sources rebuilt to GDS with the shift-mode hold repair and
+the ECO stage. Sign-off counts placed cells without taps and fill, so its cell
+count is lower than the flow's.

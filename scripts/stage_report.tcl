@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 
 set database [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "$build/place/itm.odb"}]
 set report [expr {[info exists ::env(STAGE_REPORT)] ? $::env(STAGE_REPORT) : "[file dirname $database]/stage_report.txt"}]
+set spef [expr {[info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : ""}]
 set stage_count [expr {[info exists ::env(STAGE_COUNT)] ? $::env(STAGE_COUNT) : 10}]
 set spread_limit 250.0
 
@@ -11,13 +12,21 @@ proc fail {message} {
 }
 
 if {![file exists $database]} { fail "no database $database" }
+if {$spef ne "" && ![file exists $spef]} { fail "no parasitics $spef" }
 if {[catch {
     read_db $database
     read_libraries
+    set ::clock_tree_built [expr {[[ord::get_db_block] findInst clkbuf_0_clk] ne "NULL"}]
     read_sdc $func_sdc
     set_parasitics_model
-    if {[llength [[ord::get_db_block] getNets]] && [grt::have_routes]} {
+    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+    set source "placement estimate"
+    if {$spef ne ""} {
+        foreach corner {ss ff} { read_spef -corner $corner $spef }
+        set source "extracted parasitics"
+    } elseif {[llength [[ord::get_db_block] getNets]] && [grt::have_routes]} {
         estimate_parasitics -global_routing
+        set source "global route estimate"
     } else {
         estimate_parasitics -placement
     }
@@ -52,7 +61,7 @@ dict for {stage slack} $worst {
 set spread [expr {[dict get $worst $loosest] - [dict get $worst $tightest]}]
 
 set out [open $report w]
-puts $out [format "%s, worst setup slack %.1f ps" $database [worst_slack -max]]
+puts $out [format "%s, %s, worst setup slack %.1f ps" $database $source [worst_slack -max]]
 puts $out [format "%-8s %10s %12s %14s" stage endpoints "worst (ps)" "over tightest"]
 foreach stage [lsort [dict keys $worst]] {
     puts $out [format "stage%s %10d %12.1f %14.1f" $stage [dict get $endpoints $stage] \
