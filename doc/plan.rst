@@ -405,3 +405,41 @@ Scan
 ``ring_clk`` flops, so no chain mixes the clocks. Chains are stitched by
 location after placement, and no chain ends on a synchronizer's first stage.
 ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
+
+Hold on the chain links and the scan ports is repaired in ``shift`` after the
+clock tree, with the ring links carrying the 300 ps ``ring_clk`` hold
+uncertainty. Each scan input reaches its first flop through at least 130 ps of
+data delay at FF. In ``shift`` the clock gates' SE pin is held at 1, and the
+flow's timer then passes no edge through them, so its mean clock arrival lands
+about 20 ps later than sign-off's. The fixed delay covers that difference.
+
+Timing closure
+--------------
+
+The last violations are mended on the routed block by the ``eco`` stage, in
+this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Rule
+   * - clock-pin slew
+     - a leaf with a register clock pin over 62 ps at SS (about 57 ps at TT,
+       against 60 ps) gets the strongest clock buffer, or else its far sinks a
+       buffer of their own; port registers are never split off
+   * - port skew
+     - a port register more than 45 ps from the mean arrival at SS moves to a
+       leaf within 20 um on the same ungated branch, or its leaf driver is
+       upsized
+   * - electrical
+     - ``repair_design`` with ``scan_en`` released from case analysis and a
+       20% slew margin
+   * - setup and hold in ``func``
+     - repaired to margins of 10 ps and 15 ps
+   * - hold in ``shift``
+     - repaired to 10 ps, then the scan input delay above
+
+Parasitics for these steps are extracted from the routing and read for each
+corner. Every signal and clock net is then routed again, which in the runs so
+far cost 5 to 8 ps of setup and hold, and the margins above allow for that.

@@ -180,9 +180,52 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 78,238
      - 10,276
      - ``signoff_second_pass.rst``
+   * - ECO of ``def5bff`` with the first additions, sign-off
+     - final, extracted
+     - +4.8
+     - 0
+     - -0.9 (func, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 78,289
+     - 10,283
+     - ``signoff_third_pass.rst``
+   * - ``000654b``
+     - ECO and final, extracted
+     - +3.1
+     - 0.0
+     - +0.6 (func); +0.6 (shift)
+     - 0
+     - 0
+     - 84,581
+     - 10,496
+     -
+   * - ``000654b``, sign-off
+     - final, extracted
+     - +3.1
+     - 0
+     - +4.8 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 80,367
+     - 10,496
+     - ``signoff_fourth_pass.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``
 rows are the same sources rebuilt to GDS with the shift-mode hold repair and
 the ECO stage. Sign-off counts placed cells without taps and fill, so its cell
 count is lower than the flow's.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``12b0b60``. The second to fourth whole sign-off
+runs were made on it and failed only on physical items (slack, clock skew and
+slew, the slew at some SE pins), none of which asks for an RTL change. On that RTL the
+bench passes its 14 items on RTL and netlists, line coverage is 99.7% and
+branch coverage 98.9% with no project exclusion, and 29 of 30 mutants and 19
+of 20 control mutants are caught (the two survivors are listed in the
+verification document). Coverage runs in CI with ``--only
+lock,design,bench,mutants,coverage``. A later change to ``rtl/`` reopens the
+freeze and needs its own whole sign-off run.
