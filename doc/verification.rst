@@ -114,3 +114,41 @@ saturation of the measured period at 65,535 cycles. The window that catches
 the missing reset of ``request_seen`` depends on the ring clock's phase, which
 is fixed for each run name. The scan chains are tested by the scan flush
 simulation, not by the bench.
+
+Project checks
+--------------
+
+The project's own scripts cover what sign-off does not measure. Each was seen
+to fail once on a broken copy of the build (``make own-negative``), and each
+passed on the signed-off build: the scan flush, reset check, stage report and
+SLVT share on its final netlist and database, the clone report on its clone
+stage and the floorplan check on its placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input that made it fail
+     - Result on the signed-off build
+   * - scan flush
+     - one SI pin of chain 3 tied to 0
+     - 8 chains, 8,483 flops, every pattern returned
+   * - four-state reset check
+     - the ``pix_out_valid`` flop fed from its own output
+     - 7 control outputs known after each reset
+   * - stage report
+     - four delay cells ahead of a stage05 register
+     - spread 206.6 ps against 250 ps
+   * - SLVT share
+     - two of three cells renamed to SLVT
+     - 5.2% against 35%
+   * - clone report
+     - a clone paired with the wrong register
+     - 147 clones pass
+   * - floorplan and scan check
+     - a ``ring_clk`` flop moved into chain 0
+     - pass
+
+The negative runs depend on names in the current build (chain 3, stage05,
+chain 7, ``pix_out_valid``). If those change, the runner stops with a miss
+rather than a pass.

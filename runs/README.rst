@@ -210,6 +210,26 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 80,367
      - 10,496
      - ``signoff_fourth_pass.rst``
+   * - ``6b46bd3``
+     - ECO and final, extracted
+     - +7.8
+     - 0.0
+     - -3.7 (func, ring path); -3.7 (shift)
+     - 0
+     - 0
+     - 84,596
+     - 10,498
+     -
+   * - ``6b46bd3``, sign-off
+     - final, extracted
+     - +7.8
+     - 0
+     - +3.5 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 80,382
+     - 10,498
+     - ``signoff_fifth_pass.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``
@@ -220,9 +240,10 @@ count is lower than the flow's.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``12b0b60``. The second to fourth whole sign-off
-runs were made on it and failed only on physical items (slack, clock skew and
-slew, the slew at some SE pins), none of which asks for an RTL change. On that RTL the
+The RTL is frozen at commit ``12b0b60``. The second to fifth whole sign-off
+runs were made on it. The second to fourth failed only on physical items
+(slack, clock skew and slew, the slew at some SE pins), none of which asked
+for an RTL change, and the fifth passed. On that RTL the
 bench passes its 14 items on RTL and netlists, line coverage is 99.7% and
 branch coverage 98.9% with no project exclusion, and 29 of 30 mutants and 19
 of 20 control mutants are caught (the two survivors are listed in the

@@ -16,57 +16,57 @@ findings with their tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The block is **not signed off**. The latest whole sign-off run, on the GDS
-that `make signoff` built from commit `000654b` (RTL frozen at `12b0b60`),
-ends in SIGNOFF FAIL with 27 checks passed. Setup and hold pass in `func` and
-`shift` at every corner, and so do the clocks, crossings, DRC, LVS,
-equivalence and IR drop. Two checks fail:
-
-- `electrical`: one clone flop's SE pin (`u_table_bank.matrix[39]_reg_clone1`)
-  reaches 0.3221 ns of slew at SS against 0.32 ns. The ECO stage now gives
-  such SE pins a buffer of their own, which has not been through a whole run
-  yet.
-- `record`: `runs/signoff.csv` still holds the figures of the first run.
-
-Figures from that run:
+**SIGNOFF PASS.** The whole sign-off run on the GDS built from commit
+`6b46bd3` (RTL frozen at `12b0b60`) passed all 28 checks that apply, in both
+modes at the SS, TT and FF corners, and the project's own checks passed on
+the same netlist. Its figures are recorded in `runs/signoff.csv`, and
+`runs/signoff_fifth_pass.rst` holds the run's record. `signoff/pending` is
+empty.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Setup, `func`, SS 0.63 V 100 C, 5% OCV, extracted | >= 0 | +3.1 ps (TT +113.2, FF +146.6) | signoff slack |
-| Setup, `shift` | >= 0 | +40.8 ps at SS | signoff slack |
-| Hold, `func` | >= 0 | +4.8 ps at FF (SS +25.9, TT +16.4) | signoff slack |
-| Hold, `shift` | >= 0 | +4.8 ps at FF | signoff slack |
-| Port-register skew | 50 ps (5% of the period) | 35.1 ps at SS | signoff clocks |
-| Clock-pin slew at TT | 60 ps | 53.9 ps | signoff clocks |
-| Clock skew, insertion | | 115.4 ps, 355.6 ps | signoff clocks |
-| Slew and capacitance | Liberty and SDC | one SE pin 0.3221 ns against 0.32 ns (open) | signoff electrical |
+| Setup, `func`, SS 0.63 V 100 C, 5% OCV, extracted | >= 0 | +7.8 ps (TT +111.5, FF +145.2) | signoff slack |
+| Setup, `shift` | >= 0 | +36.7 ps at SS | signoff slack |
+| Hold, `func` | >= 0 | +3.5 ps at FF (SS +25.6, TT +16.4) | signoff slack |
+| Hold, `shift` | >= 0 | +3.5 ps at FF | signoff slack |
+| Port-register skew | 50 ps (5% of the period) | 36.1 ps at SS | signoff clocks |
+| Clock-pin slew at TT | 60 ps | 57.5 ps | signoff clocks |
+| Clock skew, insertion | | 115.5 ps, 354.8 ps | signoff clocks |
+| Slew and capacitance | Liberty and SDC | pass, worst SE pin 0.2895 ns against 0.32 ns | signoff electrical |
 | Clock-domain crossings | listed schemes | pass | signoff crossings |
 | Throughput | >= 2.0 Gpixel/s | 2.0 | signoff goals, bench `test=workload` |
 | Latency beyond one line | <= 32 cycles | 16, exact on every pair | signoff goals, bench |
 | Static IR drop | <= 3% per rail | 2.52% (17.7 mV), estimate on the typical-only SRAM model | signoff ir |
 | Power on the workload | | 46.9 mW, estimate | signoff power |
-| Signals on M1 to M7 | M7 | 383 um on M7, none above | signoff routing |
+| Signals on M1 to M7 | M7 | 382 um on M7, none above | signoff routing |
 | DRC, LVS, equivalence, gate-level simulation | signoff | pass | signoff |
 | Bench, coverage, mutants | signoff bars | pass; lines 99.7%, branches 98.9%, mutants 29/30 and 19/20 | signoff |
-| Stage balance | spread <= 250 ps | 209.2 ps on extracted parasitics (third run) | `scripts/stage_report.tcl` |
-| SLVT share | <= 35% | 5.3% (third run) | `scripts/slvt_share.py` |
+| Stage balance | spread <= 250 ps | 206.6 ps on extracted parasitics | `scripts/stage_report.tcl` |
+| SLVT share | <= 35% | 5.2% | `scripts/slvt_share.py` |
 | Utilization at the start | 54%, 3:2 outline | 54.3%, 215.5 x 143.6 um; 64.0% after routing | `make floorplan`, signoff placement |
 | Register clones | equivalence kept, fanout and slack recorded | 147 clones; signoff equiv passes | `make clone`, signoff equiv |
 | Scan flush | every chain returns its pattern | pass, 8 chains, 8,483 flops | `scripts/scan_flush.py` |
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.py` |
-| Placed cells | about 50,000 | 80,367 | signoff placement |
+| Placed cells | about 50,000 | 80,382 | signoff placement |
 
-Closed: the crossings, the scan chains with their flush, hold in `shift`,
-port skew, clock-pin slew, setup and hold in `func`, the ECO stage, and
-`make signoff` from synthesis to the negative runs of the own checks. Open:
-the one SE slew pin above and the record of the figures. The open items stand
-in `signoff/pending`. Runs and their records are in `runs/`, where the RTL
-freeze is also declared.
+Open points, none of them a failing check:
 
-`LANES` stays at 2: one lane would come nearer the planned 50,000 cells but
-halve the throughput (runs/synth_first.rst). Most of the cells above the plan
-are scan, hold and repair buffers (2,087 hold buffers come from the ECO stage
-alone).
+- The margins are thin: +7.8 ps of setup and +3.5 ps of hold at the worst
+  corners. The ECO stage routes the whole block a second time, and that moved
+  single paths by up to 19 ps between runs, so a rebuild can land on either
+  side. Incremental routing of the touched nets alone broke connectivity on
+  this block and is not used.
+- This state was reached stage by stage. Every stage's inputs are unchanged
+  since it ran (the content stamps say so), but one `make signoff` from an
+  empty build folder has not been run on this commit.
+- The tightest hold path ends on an SRAM data pin. The SRAM has a typical-only
+  view, so its timing is an estimate.
+- Placed cells are 80,382 against the planned 50,000. `LANES` stays at 2,
+  because one lane would halve the throughput (runs/synth_first.rst). Scan,
+  hold and repair buffers make up much of the difference, and the ECO stage
+  alone adds 2,087 hold buffers.
+
+Runs and their records are in `runs/`, where the RTL freeze is also declared.
 
 ## Building
 
