@@ -1,9 +1,12 @@
 Integration notes
 =================
 
-``itm`` is delivered as a routed hard block for the SoC top: GDS, LEF abstract,
-netlist, SPEF, SDC and SS and FF Liberty timing models, built by ``make`` from
-this repository. The block has one instance, on the main video plane between
+``itm`` is delivered as a routed hard block for the SoC top: GDS, DEF,
+netlist, SPEF and the two SDC files (``func`` and ``shift``), built by ``make``
+from this repository into ``build/itm/final``. The flow does not yet write a
+LEF abstract or Liberty timing models of the block. They are to be written
+one corner per session, because a session with both corners loaded gives the
+fast view the slow clock-to-output. The block has one instance, on the main video plane between
 the scaler and the compositor.
 
 Placement and pins
