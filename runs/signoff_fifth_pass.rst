@@ -5,7 +5,9 @@ The ECO stage of commit ``6b46bd3`` was run on the routed block of the earlier
 runs (flow of ``def5bff`` to the route stage, RTL frozen at ``12b0b60``), the
 final stage wrote the GDS, and ``signoff run signoff/itm.toml -j 12 --record``
 judged it. Every check passed. ``runs/signoff.csv`` holds this run's figures,
-so ``record`` had nothing to judge in this run.
+so ``record`` had nothing to judge in this run. A second whole run on the same
+GDS without ``--record`` then passed all 29 checks, ``record`` among them
+(``SIGNOFF PASS itm: 29 passed``).
 
 .. code-block:: text
 

@@ -17,9 +17,10 @@ findings with their tests are in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **SIGNOFF PASS.** The whole sign-off run on the GDS built from commit
-`6b46bd3` (RTL frozen at `12b0b60`) passed all 28 checks that apply, in both
+`6b46bd3` (RTL frozen at `12b0b60`) passed every check that applies, in both
 modes at the SS, TT and FF corners, and the project's own checks passed on
-the same netlist. Its figures are recorded in `runs/signoff.csv`, and
+the same netlist. Its figures are recorded in `runs/signoff.csv`, and a second
+run on the same GDS passed all 29 checks, the record among them.
 `runs/signoff_fifth_pass.rst` holds the run's record. `signoff/pending` is
 empty.
 
