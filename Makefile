@@ -171,3 +171,6 @@ own-checks: $(B)/final/itm.odb $(B)/views/itm.lef
 # each own check on a deliberately broken copy of the results must fail
 own-negative: $(B)/clone/itm.odb $(B)/views/itm.lef
 	python3 tests/own/negative.py --build $(B) --work build/own_negative
+
+# targets kept beside this file, one file a topic
+include $(sort $(wildcard mk/*.mk))

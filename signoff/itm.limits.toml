@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 placed cells at LANES = 2; the ceiling is twice that
+# planned about 50,000 placed cells at LANES = 2; the ceiling is twice that
 cells = 100000
 
 [limits]
@@ -93,3 +93,8 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_extra_cycles"
 max = 32
+
+# outline fixed at RTL freeze: 3:2, sized for 54% starting utilization with the SRAMs (215.5 x 143.6 um)
+[[goal]]
+figure = "die_area_um2"
+max = 31000
