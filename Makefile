@@ -28,10 +28,12 @@ PLACE_INPUTS := $(B)/floorplan/itm.odb flow/place.tcl flow/lib/scan.tcl flow/itm
 CLONE_INPUTS := $(B)/place/itm.odb flow/clone.tcl $(COMMON)
 CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/itm/clock.tcl $(COMMON) $(MODES)
 ROUTE_INPUTS := $(B)/cts/itm.odb flow/route.tcl $(COMMON) $(MODES)
-ECO_INPUTS := $(B)/route/itm.odb flow/eco.tcl flow/itm/clock.tcl $(COMMON) $(MODES)
-TRIM_INPUTS := $(B)/eco/itm.odb flow/trim.tcl flow/trim_apply.tcl $(COMMON) $(MODES)
+ECO_INPUTS := $(B)/route/itm.odb flow/eco.tcl flow/eco_hold.tcl flow/extract.tcl flow/lib/eco.tcl flow/lib/corner.tcl \
+	flow/itm/clock.tcl $(COMMON) $(MODES)
+TRIM_INPUTS := $(B)/eco/itm.odb flow/lib/trim.tcl flow/trim_hold.tcl flow/trim_setup.tcl flow/trim_apply.tcl \
+	flow/lib/corner.tcl $(COMMON) $(MODES)
 FINAL_INPUTS := $(B)/trim/itm.odb flow/finish.tcl flow/lib/gds.py $(COMMON) $(MODES)
-VIEWS_INPUTS := $(B)/final/itm.odb flow/views.tcl $(COMMON)
+VIEWS_INPUTS := $(B)/final/itm.odb flow/views.tcl flow/lib/corner.tcl $(COMMON) $(MODES)
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place clone cts route eco trim finish views ci-flow early checks png FORCE
@@ -95,20 +97,29 @@ $(B)/cts/itm.odb: $(B)/cts/inputs.sha256
 $(B)/route/itm.odb: $(B)/route/inputs.sha256
 	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
 
+# setup half at SS and hold half at FF, each routing only the nets it touched, each on the extraction
+# of the routing before it
 $(B)/eco/itm.odb: $(B)/eco/inputs.sha256
-	$(call run_stage,$(OPENROAD) flow/eco.tcl,eco)
+	$(call run_stage,{ $(OPENROAD) flow/eco.tcl && \
+		EXTRACT_STAGE=eco EXTRACT_NAME=setup $(OPENROAD) flow/extract.tcl && \
+		$(OPENROAD) flow/eco_hold.tcl && \
+		EXTRACT_STAGE=eco EXTRACT_NAME=itm $(OPENROAD) flow/extract.tcl; },eco)
 
 $(B)/trim/itm.odb: $(B)/trim/inputs.sha256
-	$(call run_stage,{ $(OPENROAD) flow/trim.tcl && $(OPENROAD) flow/trim_apply.tcl; },trim)
+	$(call run_stage,{ $(OPENROAD) flow/trim_hold.tcl && $(OPENROAD) flow/trim_setup.tcl && \
+		$(OPENROAD) flow/trim_apply.tcl; },trim)
 
 $(B)/final/itm.odb: $(B)/final/inputs.sha256
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,final)
 
-# timing views, one session a corner, and the LEF abstract with the typical one
+# timing models and SDC for the top, one session for each mode and corner, and the LEF abstract last
 $(B)/views/itm.lef: $(B)/views/inputs.sha256
 	@start=$$(date +%s); \
-	for corner in ss ff tt; do \
-		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(B)/views/views_$$corner.log; \
+	for mode in shift func; do \
+		for corner in ss ff tt; do \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner BUILD_DIR=$(B) $(OPENROAD) flow/views.tcl 2>&1 \
+				| tee $(B)/views/views_$${mode}_$$corner.log; \
+		done; \
 	done; \
 	echo $$(( $$(date +%s) - start )) > $(B)/views/seconds
 
@@ -152,12 +163,14 @@ ci-function:
 ci-early: $(B)/place/itm.odb
 	$(SIGNOFF) run signoff/itm.toml --early $(B)/place/itm.odb --out build/signoff/early
 
-# every stage to GDS, the whole sign-off and the project's own checks
+# every stage to GDS, the whole sign-off, the project's own checks, the records and the hand-off folder
 signoff: $(B)/final/itm.odb $(B)/views/itm.lef
 	@status=0; \
 	$(SIGNOFF) run signoff/itm.toml -j $(CI_CORES) --out build/signoff/itm || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-negative || status=1; \
+	$(MAKE) --no-print-directory records || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 own-checks: $(B)/final/itm.odb $(B)/views/itm.lef
@@ -165,8 +178,14 @@ own-checks: $(B)/final/itm.odb $(B)/views/itm.lef
 	python3 scripts/reset_xcheck.py $(B)/final/itm.v --work $(B)/sim/reset 2>&1 | tee $(B)/final/reset_xcheck.log
 	STAGE_DB=$(B)/final/itm.odb STAGE_SPEF=$(B)/final/itm.spef $(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(B)/final/stage_report.log
 	python3 scripts/slvt_share.py $(B)/final/itm.v | tee $(B)/final/slvt_share.txt
+	python3 scripts/route_diff.py $(B)/route/itm.def $(B)/eco/itm.def $(B)/eco/touched_setup.txt $(B)/eco/touched_hold.txt \
+		--list 0 --max-changed-pct 0.5 | tee $(B)/eco/route_diff.txt
 	python3 scripts/views_check.py --netlist $(B)/final/itm.v --def $(B)/final/itm.def --lef $(B)/views/itm.lef \
-		--ss $(B)/views/itm_ss.lib --tt $(B)/views/itm_tt.lib --ff $(B)/views/itm_ff.lib | tee $(B)/views/views_check.txt
+		--ss $(B)/views/itm_ss.lib --tt $(B)/views/itm_tt.lib --ff $(B)/views/itm_ff.lib \
+		--shift-ss $(B)/views/itm_shift_ss.lib --shift-tt $(B)/views/itm_shift_tt.lib --shift-ff $(B)/views/itm_shift_ff.lib \
+		--func-source constraints/itm_func.sdc --func-sdc $(foreach corner,ss tt ff,$(B)/views/itm_func_$(corner).sdc) \
+		--shift-source constraints/itm_shift.sdc --shift-sdc $(foreach corner,ss tt ff,$(B)/views/itm_shift_$(corner).sdc) \
+		| tee $(B)/views/views_check.txt
 
 # each own check on a deliberately broken copy of the results must fail
 own-negative: $(B)/clone/itm.odb $(B)/views/itm.lef

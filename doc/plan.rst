@@ -416,8 +416,16 @@ about 20 ps later than sign-off's. The fixed delay covers that difference.
 Timing closure
 --------------
 
-The last violations are mended on the routed block by the ``eco`` stage, in
-this order:
+Every step that repairs or trims timing on the routed block loads one corner,
+setup at SS and hold at FF, and reads the extracted parasitics ahead of the
+SDC, as sign-off does. The SDC places the port budgets at the register
+nearest the mean clock arrival, and it picks that register from the arrivals
+at the time it is read. Read ahead of the parasitics, or with both corners
+loaded, it picks another register than sign-off's session for that corner, and
+the port paths then read up to 7 ps apart.
+
+The last violations are mended on the routed block by the ``eco`` stage in
+two halves. The setup half loads SS and takes these steps in order:
 
 .. list-table::
    :header-rows: 1
@@ -435,25 +443,36 @@ this order:
    * - electrical
      - ``repair_design`` with ``scan_en`` released from case analysis and a
        20% slew margin
-   * - setup and hold in ``func``
-     - repaired to margins of 10 ps and 15 ps
-   * - hold in ``shift``
-     - repaired to 10 ps, then the scan input delay above
+   * - setup in ``func``
+     - repaired to a margin of 10 ps
 
-Parasitics for these steps are extracted from the routing and read for each
-corner. Every signal and clock net is then routed again, which in the runs so
-far cost 5 to 8 ps of setup and hold, and the margins above allow for that.
+The hold half loads FF and repairs hold in ``func`` to a margin of 15 ps,
+then in ``shift`` to 10 ps, and then adds the scan input delay above. SS is
+not loaded there, so a net whose setup slack at SS is under 40 ps (in either
+mode, from the extraction of the setup half) is held and takes no hold buffer.
+
+Each half starts from the extraction of the routing before it, times the nets
+that its edits change on placement estimates, legalizes only new and resized
+cells, and routes only the nets whose pins were added, resized or moved. Every
+other wire stays, apart from the few that the detailed router moves aside to
+clear a violation next to a new wire (0.2% of the untouched nets). Extraction
+runs in sessions that save nothing, because it reorders every wire of the
+database it runs on and drops the router's patches, and a database saved after
+it fails routing, DRC and LVS. The margins above cover the change from
+placement estimates to routed wires on the touched nets and the swaps of the
+``trim`` stage.
 
 The ``trim`` stage then works on the final routing without touching it. A
 cell's LVT, RVT and SLVT flavours share their footprint and pin shapes, so a
-swap between them needs no new wire. On extracted parasitics, with SS and FF
-loaded, the stage takes paths under 15 ps of hold at FF and moves one cell of
-each a flavour slower, where the cell has 40 ps of setup to give. It then
-takes paths under 30 ps of setup at SS and moves their two slowest logic cells
-a flavour faster, where the cell has 25 ps of hold. Registers are moved only
-to a slower flavour, which lowers their clock-pin load, and clock cells are
-never moved. A swap that pulls the worst setup or hold of the block below
-where the stage found it (or below the target, where it started above) is
-undone. The swaps are listed in ``build/itm/trim/swaps.tsv`` and made on the
-ECO database in a second session, because extraction drops the router's
-patches from the database that it runs on.
+swap between them needs no new wire. At FF the stage takes paths under 15 ps of
+hold and moves one cell of each a flavour slower, where the cell has 40 ps of
+setup at SS to give. At SS it then takes paths under 30 ps of setup and moves
+their two slowest logic cells a flavour faster, where the cell has 25 ps of
+hold at FF. The other corner's slack comes from a table written by the session
+before, and every cell on a path that was swapped is charged 10 ps of setup or
+5 ps of hold for each swap, since that corner is not timed in the session.
+Registers are moved only to a slower flavour, which lowers their clock-pin
+load, and clock cells are never moved. A faster swap that pulls the worst setup
+below where the stage found it (or below the target, where it started above)
+is undone. The swaps are listed in ``build/itm/trim/swaps.tsv`` and made on
+the ECO database in a session of its own.

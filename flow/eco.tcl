@@ -1,37 +1,9 @@
 source flow/lib/common.tcl
 source flow/lib/modes.tcl
+source flow/lib/corner.tcl
+source flow/lib/eco.tcl
 source flow/itm/clock.tcl
 set dir [stage_dir eco]
-set ::clock_tree_built 1
-open_stage route
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-
-# parasitics extracted from the routing, read for each corner as sign-off reads them
-proc read_extracted {file} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $file
-    foreach corner {ss ff} { read_spef -corner $corner $file }
-}
-
-# worst slacks of the mode in force, and its shortest hold paths
-proc eco_figures {label} {
-    global dir
-    set figures [dict create setup_ps [format %.1f [worst_slack -max]] hold_ps [format %.1f [worst_slack -min]]]
-    report_checks -path_delay min -group_path_count 10 -format end > $dir/hold_$label.txt
-    foreach {key value} $figures { puts [format "eco %-12s %-9s %s" $label $key $value] }
-    return $figures
-}
-
-# every instance's master, place and status, to find what the edits touched
-proc snapshot {} {
-    set state {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
 
 # registers on the paths of the pixel and fabric ports, through any logic between
 proc port_path_registers {} {
@@ -234,123 +206,36 @@ proc repair_scan_enable_slew {limit} {
     close $log
 }
 
-proc port_net {port} {
-    return [get_nets [verilog_name [[[sta::sta_to_db_port $port] getNet] getName]]]
-}
-
-# the SI pin that a scan input reaches through its buffers and delay cells
-proc scan_input_sink {port} {
-    set net [port_net $port]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        if {[llength $loads] != 1} { error "eco: [get_full_name $port] reaches [llength $loads] pins on [get_full_name $net]" }
-        set cell [get_cells -of_objects [lindex $loads 0]]
-        if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} { return [lindex $loads 0] }
-        set net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
-    }
-    error "eco: no flop behind [get_full_name $port]"
-}
-
-proc early_arrival {pin} {
-    return [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
-}
-
-# each scan input reaches its first flop through at least the given data delay at FF. In shift the clock
-# gates' SE is held at 1, and OpenSTA then passes no edge through them, so this session's mean arrival
-# leaves the gated registers out and lands about 20 ps later than sign-off's, which times them.
-proc delay_scan_inputs {target} {
-    global dir
-    set log [open $dir/scan_inputs.txt w]
-    foreach port [get_ports scan_in*] {
-        set entry [lindex [get_pins -of_objects [port_net $port] -filter "direction == input"] 0]
-        for {set added 0} {$added < 12} {incr added} {
-            set sink [scan_input_sink $port]
-            set delay [expr {[early_arrival $sink] - [early_arrival $entry]}]
-            if {$delay >= $target} break
-            set flop [sta::sta_to_db_inst [get_cells -of_objects $sink]]
-            lassign [$flop getLocation] px py
-            insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $sink]] \
-                -buffer_name scan_delay -location [list [to_um $px] [to_um $py]]
-        }
-        puts $log [format "%s: %d delay cells added, %.1f ps to %s" [get_full_name $port] $added $delay [get_full_name $sink]]
-        if {$delay < $target} { error "eco: [get_full_name $port] has only $delay ps after $added delay cells" }
-    }
-    close $log
-}
-
-read_extracted $dir/before.spef
-set before_figures [eco_figures func_before]
+# Setup half at SS, on the route stage's extraction. Nets that the edits change are timed on
+# placement estimates, since the saved guides miss pins of the scan_en nets that clones joined; the hold
+# half follows at FF in a session of its own.
+read_corner $build/route/itm.odb ss
+check_placement -verbose
+global_route -start_incremental
+estimate_parasitics -placement
+read_spef -corner ss $build/route/itm.spef
+read_constraints
+puts [format "eco setup before: %.1f ps at SS" [worst_slack -max]]
 set before [snapshot]
 
-# func first: clock slew, port skew, then setup and hold; the shift mode's hold last (see read_shift_sdc)
+# clock slew and port skew first
 set ::eco_nets {}
-global_route -start_incremental
 repair_clock_slew 62
 repair_port_skew 45 20
 
 # clone flops joined the scan_en tree after its repair; scan_en is released from case analysis for this,
-# and the margins (224 ps is 70% of the SE pins' 320 ps limit) cover the second routing
+# and 224 ps is 70% of the SE pins' 320 ps limit
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 repair_scan_enable_slew 224
 set_case_analysis 0 [get_ports scan_en]
 
+# buffers stay, because this stage routes no net whose cells were removed
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# the second routing costs some picoseconds of setup, so setup is repaired to a margin; buffers stay,
-# because this stage routes no net whose cells were removed
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-eco_figures func_repaired
-repair_shift_hold 10
-delay_scan_inputs 130
 set_dont_use $dont_use
+puts [format "eco setup after: %.1f ps at SS" [worst_slack -max]]
 
-# only new and resized cells move in legalisation
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# nets whose pins were added, resized or moved lose their wires and are routed again
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
-    }
-}
-foreach name [dict keys $before] {
-    if {[[ord::get_db_block] findInst $name] eq "NULL"} { error "eco: $name was removed, which this stage does not route" }
-}
-# clock pins moved to another leaf: both leaves are routed again
-foreach net $::eco_nets { dict set touched [$net getName] $net }
-set count [dict size $touched]
-puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}] cells added, $count nets touched"
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-
-# incremental detailed routing of the touched nets alone broke connectivity on untouched ones, so every
-# signal and clock net is routed again in the guides just made
-if {$count} {
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
-}
-
-save_stage eco
-write_def $dir/itm.def
-
-# the func figures of the routed ECO come from the final stage, which reads the func SDC afresh
-read_extracted $dir/itm.spef
-eco_figures shift_after
+legalise_changed $before
+route_touched $before $::eco_nets $dir setup
+write_db $dir/setup.odb

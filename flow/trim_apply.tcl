@@ -3,7 +3,7 @@ set dir [stage_dir trim]
 set ::clock_tree_built 1
 open_stage eco
 
-# the swaps that flow/trim.tcl chose, in its order
+# the swaps that flow/trim_hold.tcl and flow/trim_setup.tcl chose, in their order
 set listing [open $dir/swaps.tsv]
 gets $listing
 set count 0
