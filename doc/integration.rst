@@ -1,101 +1,286 @@
 Integration notes
 =================
 
-``itm`` is delivered as a routed hard block for the SoC top: GDS, DEF,
-netlist, SPEF and the two SDC files (``func`` and ``shift``) in
-``build/itm/final``, and a LEF abstract with a Liberty timing model at each
-corner in ``build/itm/views``, all built by ``make`` from this repository. The
-block has one instance, on the main video plane between the scaler and the
-compositor.
+``itm`` is delivered as a routed hard block for the SoC top. It has one
+instance, on the main video plane between the scaler and the compositor, and
+is a 215.46 x 143.64 um rectangle on ASAP7 with six ``fakeram_256x128`` line
+buffers. It runs on ``clk`` and ``ring_clk`` in two modes, ``func`` and
+``shift``.
 
-Views for the top
------------------
+``make handoff`` gathers every view of the final layout in ``build/handoff``,
+after the flow has built the final stage and the views. Figures below come
+from the signed-off build of commit 309ec32, through ``make handoff`` on a copy
+of it, which wrote the views again with the current ``flow/views.tcl``. The
+script ``scripts/handoff_figures.py`` writes the same tables to ``figures.rst``
+in the folder, and they are refreshed from there when the layout changes.
+
+Hand-off folder
+---------------
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
+   * - ``itm.gds``
+     - layout, with the kit's standard cells and the six SRAMs as the empty
+       cell ``fakeram_256x128``, which the top fills with the SRAM's own layout
    * - ``itm.lef``
      - abstract: outline 215.46 x 143.64 um, 841 signal pins, ``VDD`` and
        ``VSS`` on the M9 straps, every occupied layer M1 to M9 obstructed
-   * - ``itm_ss.lib``, ``itm_tt.lib``, ``itm_ff.lib``
-     - timing model of the routed block in the function mode: SS 0.63 V 100 C,
-       TT 0.70 V 25 C, FF 0.77 V 0 C
+   * - ``itm.v``
+     - netlist without supply pins
+   * - ``itm_pg.v``
+     - netlist with the ``VDD`` and ``VSS`` ports and the supply pins of
+       every cell
+   * - ``itm.spef``
+     - parasitics of the routed block
+   * - ``itm_func_ss.lib``, ``itm_func_tt.lib``, ``itm_func_ff.lib``
+     - timing model in the function mode at SS 0.63 V 100 C, TT 0.70 V 25 C
+       and FF 0.77 V 0 C
+   * - ``itm_shift_ss.lib``, ``itm_shift_tt.lib``, ``itm_shift_ff.lib``
+     - timing model in the scan shift mode at the same corners
+   * - ``itm_func_ss.sdc``, ``itm_func_tt.sdc``, ``itm_func_ff.sdc``,
+       ``itm_shift_ss.sdc``, ``itm_shift_tt.sdc``, ``itm_shift_ff.sdc``
+     - constraints of each mode for each corner, with the reference registers
+       written out
+   * - ``views_check.txt``
+     - the report of ``scripts/views_check.py`` on the files of the folder
+   * - ``figures.rst``
+     - the figure tables of this document for the layout in the folder
+   * - ``manifest.sha256``
+     - the sha256 of every file above, to be verified with
+       ``sha256sum -c manifest.sha256``
 
-``flow/views.tcl`` writes each model in an OpenROAD session with only that
-corner's libraries loaded: a session with several corners loaded gives the
-fast model the slow corner's clock-to-output and hides hold misses at the
-top. The model is written from the function-mode SDC after the tree, with
-extracted parasitics and propagated clocks, but without ``set_driving_cell``,
-which would be counted into every arc; source latency is set to zero, so the
-clock pins carry the block's own insertion delay as ``min_clock_tree_path``
-and ``max_clock_tree_path``. The 5% on-chip-variation derates of the SDC, and
-10% on the SRAMs, which have a typical view only, are inside the model.
+ASAP7 has one set of extraction rules, so the one SPEF serves every corner. It
+is extracted once in the final stage and read at SS, TT and FF alike.
+
+``make handoff`` copies the files, runs ``scripts/views_check.py`` on the
+copies and stops if the check fails. The figures are then taken from the
+folder, the views stage's session reports, the scan chain listing, the power
+section of ``signoff/itm.toml`` and the sign-off report. The script refuses a
+sign-off report whose GDS digest differs from the folder's. ``HANDOFF``,
+``HANDOFF_RUN`` and ``SIGNOFF_REPORT`` set the folder, the run named in the
+tables and the report.
+
+Timing models
+-------------
+
+``flow/views.tcl`` writes each model in an OpenROAD session with one mode and
+one corner loaded. A session with several corners loaded gives the fast model
+the slow corner's clock-to-output and hides hold misses at the top. The model
+is written from the mode's SDC after the tree, with the extracted parasitics
+and propagated clocks, but without ``set_driving_cell``, which would be counted
+into every arc. Source latency is set to zero, so the clock pins carry the
+block's own insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path``. The 5% on-chip-variation derates of the SDC, and 10%
+on the SRAMs, which have a typical view only, are inside the model.
+
+The kit's ICG cells pass the rising clock to ``GCLK`` only on an unconditional
+arc, which OpenSTA disables once ``SE`` is held at 1. Read as the kit ships
+them, the shift model at TT loses the clock of every register behind a clock
+gate, and with it the arcs of five scan inputs and three scan outputs. The
+views stage therefore reads its own copies of the sequential libraries, with
+the condition of that arc removed. The function models are the same either
+way. In the run above the shift models came out equal to the function models,
+but for differences under 0.1 ps in the clock insertion.
 
 What the models hold and what they leave out:
 
 - Inputs carry setup and hold checks to their clock, outputs a clock-to-output
-  arc over the load; ``ring_in_*`` and one ``scan_in`` bit are captured on the
+  arc over the load. ``ring_in_*`` and ``scan_in[7]`` are captured on the
   falling edge of ``ring_clk``.
-- Constraint tables are scalar: they hold at the ideal input slew that the
+- Constraint tables are scalar. They hold at the ideal input slew that the
   model was written with, and a slow driver at the top takes some setup and
   hold from them.
 - ``rst_n`` and ``ring_rst_n`` carry a setup check only, as the SDC bounds the
   asynchronous resets by ``set_max_delay`` with no hold check.
-- ``scan_en`` carries no arc, because the function mode holds it at 0. There
-  is no model of the ``shift`` mode; the top times scan shift from the
-  ``shift`` SDC on the flat netlist and SPEF.
+- ``scan_en`` carries no arc in either mode, because each mode holds it by
+  case analysis. Nothing in the hand-off times a change of ``scan_en``.
 - ``VDD`` and ``VSS`` appear as input pins without arcs, as OpenSTA writes
-  them; they are supply pins in the LEF.
-- Figures that pass through the SRAMs rest on their typical-only model and
-  are estimates.
+  them. They are supply pins in the LEF.
 
-``scripts/views_check.py`` (run by ``make own-checks``) holds the views to the
-netlist and the DEF: every port on each model and on the abstract with its
-direction and the arcs listed above, the outline equal to the die, each model
-at its corner's operating point, and every clock-to-output and insertion arc
-ordered FF < TT < SS.
+``scripts/views_check.py`` (run by ``make own-checks`` and ``make handoff``)
+holds the views to the netlist and the DEF: every port on each model and on the
+abstract with its direction and the arcs listed above, the outline equal to the
+die, each model at its corner's operating point, and every clock-to-output and
+insertion arc ordered FF < TT < SS in each mode.
+
+Constraints for the top
+-----------------------
+
+``constraints/itm_func.sdc`` and ``constraints/itm_shift.sdc`` place the port
+budgets at the mean clock arrival through the sign-off tool's helper, which
+picks the register clock pin nearest the mean at the corners loaded in the
+session. The handed-off SDC names that pin instead, so it reads in plain
+OpenSTA without the helper. Each corner's session picks a register of its own,
+so there is one file for each mode and corner, and each goes with the model and
+the sign-off session of that corner. The comment at the top of each file names
+the source SDC and its digest, the layout and the corner that chose the pin.
+Times are in ps and loads in fF, the units of the ASAP7 Liberty.
+
+The views stage chooses the pins after reading the whole SDC, the
+``set_driving_cell`` line included, and the parasitics after it. The driver
+delays the clock port, so without it the choice falls on other registers. In
+the run above each pin is the one that sign-off chose at the same corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` register clock pin
+     - Mean arrival (ps)
+     - ``ring_clk`` register clock pin
+     - Mean arrival (ps)
+   * - SS
+     - ``g_lane[1].u_lane.u_expander.stage03_expand_rows[2]_reg/CLK``
+     - 354.8
+     - ``u_ring_node.result_age[4]_reg/CLK``
+     - 111.5
+   * - TT
+     - ``u_window_filter.below_window[1][6]_reg/CLK``
+     - 257.7
+     - ``u_ring_node.ring_out_data[1]_reg/CLK``
+     - 78.9
+   * - FF
+     - ``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[14]_reg/CLK``
+     - 203.3
+     - ``u_ring_node.ring_out_data[23]_reg/CLK``
+     - 60.8
+
+Both modes chose the same registers. ``scripts/views_check.py`` reads each
+handed-off file in plain ``sta`` with ``/opt/signoff`` refused, and requires
+the constraints that the timer then holds to equal those of the source SDC
+apart from the reference pins, with every port delay counted from a register
+clock pin of its clock and every clock propagated.
 
 Placement and pins
 ------------------
 
-The block is a 3:2 rectangle with its long side east-west. Pins are placed
-for its neighbours, and the top must keep those sides free for them.
+The block is a 3:2 rectangle with its long side east-west. Pins are placed for
+its neighbours, and the top must keep those sides free for them.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Span (um)
      - Neighbour
    * - west, below the SRAM band
-     - ``pix_in_*``, ``ring_*``, ``rst_n``, ``ring_rst_n``, ``ring_clk``,
-       ``scan_en``, ``scan_in``
-     - the scaler abuts; the previous ring node
+     - M4
+     - ``pix_in_*``, ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``rst_n``,
+       ``ring_rst_n``, ``scan_en``, ``scan_in``
+     - y 11.00 to 56.51
+     - the scaler, which abuts, and the ring nodes before and after
    * - east
+     - M4
      - ``pix_out_*``, ``scan_out``
+     - y 3.52 to 94.91
      - the compositor
    * - south
-     - ``clk`` near the middle, ``fab_in_*`` at the east end
-     - clock root, fabric
+     - M5
+     - ``clk``
+     - x 107.77
+     - clock root
+   * - south
+     - M5
+     - ``fab_in_*``
+     - x 160.57 to 202.04
+     - fabric
    * - north
-     - ``fab_out_*`` directly above ``fab_in_*`` in bit order
+     - M5
+     - ``fab_out_*``, each bit directly above the same bit of ``fab_in_*``
+     - x 160.57 to 202.04
      - overlay engine
 
 The fabric bus passes straight through the block on two register stages, so
-the top routes it as two short segments with no detour.
+the top routes it as two short segments with no detour. ``figures.rst`` lists
+the span of every bus.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each other.
-Both must run during either reset. ``rst_n`` and ``ring_rst_n`` are
-asynchronous and must stay low for at least 8 ``ring_clk`` periods and 16
-``clk`` cycles (80 ns). The block synchronizes them itself.
+``clk`` runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``. ``ring_clk``
+runs at 100 MHz in both, asynchronous to ``clk``. The models give the block's
+insertion delay from the clock pin, with the ideal input slew of the model.
+The mean arrivals above include the SDC's ``BUFx2_ASAP7_75t_R`` driver at the
+clock port.
 
-Port budgets
-------------
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - ``clk`` min (ps)
+     - ``clk`` max (ps)
+     - ``ring_clk`` min (ps)
+     - ``ring_clk`` max (ps)
+   * - func
+     - SS
+     - 236.9
+     - 460.3
+     - 67.7
+     - 86.6
+   * - func
+     - TT
+     - 180.1
+     - 351.4
+     - 50.6
+     - 64.5
+   * - func
+     - FF
+     - 146.8
+     - 292.2
+     - 41.1
+     - 52.5
+   * - shift
+     - SS
+     - 236.9
+     - 460.3
+     - 67.7
+     - 86.6
+   * - shift
+     - TT
+     - 180.1
+     - 351.4
+     - 50.6
+     - 64.5
+   * - shift
+     - FF
+     - 146.8
+     - 292.2
+     - 41.1
+     - 52.5
+
+Both resets are asynchronous, active low, and synchronized by the block in
+three stages. Both clocks must run during either reset. The minimum low times
+are those of the specification (Tarantella-ITM specification, section Clocks,
+resets and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Synchronized on
+   * - ``rst_n``
+     - 8 ``ring_clk`` periods and 16 ``clk`` cycles (80 ns with ``ring_clk``
+       at 100 MHz)
+     - ``clk`` and ``ring_clk``
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` periods and 16 ``clk`` cycles
+     - ``ring_clk``
+
+The port behaviour around each reset is in the interface specification
+(Tarantella-ITM interface, section Resets).
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. Every
+port is modelled with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -122,16 +307,384 @@ Port budgets
      - both at 100 MHz
      - 4 ns each way
 
-Budgets count from the mean clock arrival at the block's registers. Every
-port is modelled with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+The function models give the following worst figures for each group of ports,
+against the clock at the block's clock pin. Setup and hold are the models'
+constraints, and clock-to-output is taken at 5 fF. The shift models gave the
+same figures in the run above.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The supply mesh is on M8 and M9. Feed points are bumps on M9 at a 50 um pitch
-for each rail, and the block's static drop limit of 3% for each rail assumes
-them. The SoC's own share of the drop adds to the block's. The drop analysis
-uses 2 mW for each SRAM at 1 GHz.
+   * - Ports
+     - Clock
+     - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``pix_in_*``
+     - ``clk`` rise
+     - setup
+     - 6.8
+     - -27.4
+     - -36.0
+   * - ``pix_in_*``
+     - ``clk`` rise
+     - hold
+     - 205.9
+     - 165.0
+     - 140.5
+   * - ``pix_out_*``
+     - ``clk`` rise
+     - clock-to-output max
+     - 478.1
+     - 351.0
+     - 281.0
+   * - ``pix_out_*``
+     - ``clk`` rise
+     - clock-to-output min
+     - 430.6
+     - 317.7
+     - 252.1
+   * - ``fab_in_*``
+     - ``clk`` rise
+     - setup
+     - -22.4
+     - 14.9
+     - 40.7
+   * - ``fab_in_*``
+     - ``clk`` rise
+     - hold
+     - 223.8
+     - 169.8
+     - 142.1
+   * - ``fab_out_*``
+     - ``clk`` rise
+     - clock-to-output max
+     - 476.5
+     - 346.5
+     - 273.8
+   * - ``fab_out_*``
+     - ``clk`` rise
+     - clock-to-output min
+     - 431.4
+     - 317.1
+     - 251.1
+   * - ``ring_in_*``
+     - ``ring_clk`` fall
+     - setup
+     - -12.4
+     - -7.9
+     - -8.4
+   * - ``ring_in_*``
+     - ``ring_clk`` fall
+     - hold
+     - 91.3
+     - 67.6
+     - 54.6
+   * - ``ring_out_*``
+     - ``ring_clk`` rise
+     - clock-to-output max
+     - 963.3
+     - 637.7
+     - 457.2
+   * - ``ring_out_*``
+     - ``ring_clk`` rise
+     - clock-to-output min
+     - 831.9
+     - 553.7
+     - 400.1
+   * - ``rst_n``
+     - ``clk`` rise
+     - setup
+     - -265.0
+     - -205.2
+     - -168.8
+   * - ``rst_n``
+     - ``ring_clk`` rise
+     - setup
+     - -4.8
+     - -9.7
+     - -10.4
+   * - ``ring_rst_n``
+     - ``ring_clk`` rise
+     - setup
+     - -21.2
+     - -19.9
+     - -18.1
+   * - ``scan_in[6:0]``
+     - ``clk`` rise
+     - setup
+     - 214.8
+     - 110.4
+     - 56.4
+   * - ``scan_in[6:0]``
+     - ``clk`` rise
+     - hold
+     - 11.0
+     - 35.4
+     - 46.7
+   * - ``scan_in[7]``
+     - ``ring_clk`` fall
+     - setup
+     - 522.2
+     - 332.1
+     - 226.2
+   * - ``scan_in[7]``
+     - ``ring_clk`` fall
+     - hold
+     - -377.2
+     - -240.3
+     - -164.2
+   * - ``scan_out[6:0]``
+     - ``clk`` rise
+     - clock-to-output max
+     - 528.8
+     - 390.9
+     - 315.5
+   * - ``scan_out[6:0]``
+     - ``clk`` rise
+     - clock-to-output min
+     - 409.6
+     - 299.3
+     - 235.2
+   * - ``scan_out[7]``
+     - ``ring_clk`` rise
+     - clock-to-output max
+     - 945.7
+     - 641.0
+     - 469.0
+   * - ``scan_out[7]``
+     - ``ring_clk`` rise
+     - clock-to-output min
+     - 935.0
+     - 622.1
+     - 451.7
+
+Scan
+----
+
+The block has eight scan chains, stitched by location after placement. Chains
+0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain
+mixes the clocks. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The
+order of each chain is listed in ``build/itm/clone/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Falling-edge flops
+   * - 0
+     - ``clk``
+     - 1168
+     - 0
+   * - 1
+     - ``clk``
+     - 1166
+     - 0
+   * - 2
+     - ``clk``
+     - 1206
+     - 0
+   * - 3
+     - ``clk``
+     - 1231
+     - 0
+   * - 4
+     - ``clk``
+     - 1190
+     - 0
+   * - 5
+     - ``clk``
+     - 1166
+     - 0
+   * - 6
+     - ``clk``
+     - 1163
+     - 0
+   * - 7
+     - ``ring_clk``
+     - 193
+     - 51
+
+A shift runs as follows:
+
+#. ``scan_en`` is set to 1 and held there for the whole shift. Every flop then
+   takes ``SI`` and every clock gate is open.
+#. ``clk`` and ``ring_clk`` run at 100 MHz, asynchronous to each other as in
+   function.
+#. Each ``scan_in`` bit is driven, and each ``scan_out`` bit sampled, while
+   the chain's clock is low, after its falling edge. A bit driven in one low
+   phase then leaves ``scan_out`` in the low phase as many periods later as
+   the chain has flops, although chain 7 holds falling-edge flops.
+#. The longest chain sets the length of a load or an unload, 1231 periods
+   (12.31 us).
+
+``scripts/scan_flush.py`` simulates this on the final netlist. On the run
+above every chain returned the bit true (not inverted) after its length, with
+both resets held high, in 2528 shifts.
+
+Supply
+------
+
+The block has one supply pair. The grid runs from followpins on M1 and M2 up
+to a mesh on M8 and M9, and the SRAMs' M4 stripes connect to the M5 straps
+above them. The pins are the M9 straps, which run north-south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - 0.018
+     - 0.54, on the rows
+   * - M5
+     - 0.12
+     - 5.4
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544
+     - 10.8
+   * - M8
+     - 1.6
+     - 21.6
+   * - M9
+     - 1.6
+     - 25.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Straps
+     - Width (um)
+     - Centres (x, um)
+   * - ``VDD``
+     - M9
+     - 9
+     - 1.6
+     - 7.48 to 207.48
+   * - ``VSS``
+     - M9
+     - 9
+     - 1.6
+     - 5.08 to 205.08
+
+The static drop figures below assume the top feeds each rail at these points
+on its own M9 straps, bumps at a 50 um pitch for each rail. They are the
+sources in the power section of ``signoff/itm.toml``, and
+``scripts/handoff_figures.py`` checks that each lies on a strap of its rail in
+the abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Points
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 15
+     - 7.48, 57.48, 107.48, 157.48, 207.48
+     - 21.8, 71.8, 121.8
+   * - ``VSS``
+     - M9
+     - 12
+     - 30.08, 80.08, 130.08, 180.08
+     - 21.8, 71.8, 121.8
+
+The block's limit is a 3% static drop for each rail. The SoC's own share of the
+drop adds to the block's.
+
+Estimates on the typical-only SRAM model
+----------------------------------------
+
+The SRAM has a typical Liberty view only. Its timing is that view at every
+corner, with the doubled derate of the SDC, and its power is that view's
+power plus the 2 mW for each SRAM that the power section of
+``signoff/itm.limits.toml`` sets for the drop analysis. Every figure in this
+section rests on that model and is an estimate. The figures are from the
+sign-off report of the run above (power and drop) and from the views stage's
+sessions (SRAM paths).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power, ``test=workload``, ``func`` at TT
+     - mW
+   * - SRAMs (six)
+     - 28.96
+   * - clock tree
+     - 4.07
+   * - registers
+     - 4.25
+   * - logic
+     - 9.63
+   * - total
+     - 46.91
+   * - leakage, within the total
+     - 0.86
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop (%)
+     - Static drop (mV)
+     - Worst at (um)
+   * - ``VDD``
+     - 2.52
+     - 17.7
+     - (70.767, 123.12)
+   * - ``VSS``
+     - 2.40
+     - 16.8
+     - (70.767, 123.39)
+
+The worst slack of the paths that start or end at an SRAM pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - 285.2
+     - 198.3
+   * - func
+     - TT
+     - 523.5
+     - 79.8
+   * - func
+     - FF
+     - 576.1
+     - 13.8
+   * - shift
+     - SS
+     - 9015.2
+     - 198.3
+   * - shift
+     - TT
+     - 9253.5
+     - 79.8
+   * - shift
+     - FF
+     - 9306.1
+     - 13.8
+
+The hold margin at FF is the smallest, as the SRAM keeps its typical timing
+while the cells around it speed up.
 
 Register ring
 -------------
@@ -139,4 +692,4 @@ Register ring
 The block answers on page ``8'h40`` (parameter ``RING_PAGE``). The ring master
 must retry every word that returns with ack low and must send a commit only
 after every earlier write has returned with ack high. The protocol is in the
-interface specification (Ring).
+interface specification (Tarantella-ITM interface, section Ring).

@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
-"""Checks the block's LEF abstract and its Liberty timing views against the
-routed netlist and DEF: every port present with its direction and its arcs,
-the outline equal to the die, each view at its own corner, and the delays
-ordered FF < TT < SS (a view written with several corners loaded would repeat
-the slow delays). Prints VIEWS PASS or VIEWS FAIL with one line a problem."""
+"""Checks the block's views for the top against the routed netlist and DEF."""
 import argparse
+import collections
+import concurrent.futures
+import hashlib
+import os
 import re
+import subprocess
 import sys
+import tempfile
+from pathlib import Path
 
+REPO = Path(__file__).resolve().parent.parent
 TOP = "itm"
+MODES = ("func", "shift")
 # operating points of the kit's corners: voltage, temperature
 CORNERS = {"ss": (0.63, 100.0), "tt": (0.70, 25.0), "ff": (0.77, 0.0)}
 CLOCKS = {"clk", "ring_clk"}
@@ -17,6 +22,56 @@ CASE_HELD = {"scan_en"}
 # asynchronous resets: bounded by set_max_delay, with no hold check
 RESETS = {"rst_n", "ring_rst_n"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+STA = ["sta", "-no_init", "-no_splash", "-exit"]
+STA_TIMEOUT = 300
+HELPER = ("at_mean_arrival", "mean_clock_arrival", "clock_arrival")
+
+# An SDC in plain sta, written back as the timer holds it. With GUARDED=1 the
+# sign-off helper can't be sourced, so a file that still needs it fails to read.
+SDC_SESSION = r"""
+source flow/itm/setup.tcl
+if {$::env(GUARDED)} {
+    rename source plain_source
+    proc source {args} {
+        if {[string match /opt/signoff/* [file normalize [lindex $args end]]]} {
+            error "sources [lindex $args end]"
+        }
+        uplevel 1 [list plain_source {*}$args]
+    }
+}
+foreach lib [corner_libs tt] { read_liberty $lib }
+read_verilog $::env(NETLIST)
+link_design itm
+if {[catch { read_sdc $::env(SDC) } message]} {
+    puts "SDC ERROR: $message"
+    exit 1
+}
+foreach command {at_mean_arrival mean_clock_arrival} {
+    if {$::env(GUARDED) && [info commands $command] ne ""} {
+        puts "SDC ERROR: $command is defined after reading"
+        exit 1
+    }
+}
+write_sdc -no_timestamp -digits 4 $::env(WRITTEN)
+
+# reference pins against each clock's register clock pins
+set f [open $::env(WRITTEN)]
+set text [read $f]
+close $f
+set pattern {-clock \[get_clocks \{([^\}]+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]}
+set references {}
+foreach {match clock pin} [regexp -all -inline -- $pattern $text] { dict set references $clock $pin 1 }
+dict for {clock pins} $references {
+    set registers {}
+    foreach register [all_registers -clock [get_clocks $clock] -clock_pins] {
+        dict set registers [get_full_name $register] 1
+    }
+    foreach pin [dict keys $pins] {
+        puts "REFERENCE $clock [expr {[dict exists $registers $pin] ? "register" : "other"}] $pin"
+    }
+}
+puts "SDC WRITTEN"
+"""
 
 
 class Problems(list):
@@ -115,25 +170,25 @@ def read_die(path):
     return (x1 - x0) / scale, (y1 - y0) / scale
 
 
-def check_view(corner, path, ports, problems):
+def check_view(label, corner, path, ports, problems):
     cell, header, pins = read_liberty(path)
     if cell != TOP:
-        problems.add(f"{corner}: cell is {cell}, not {TOP}")
+        problems.add(f"{label}: cell is {cell}, not {TOP}")
     voltage, temperature = CORNERS[corner]
     if header["nom_voltage"] is None or abs(header["nom_voltage"] - voltage) > 1e-6 \
             or header["nom_temperature"] is None or abs(header["nom_temperature"] - temperature) > 1e-6:
-        problems.add(f"{corner}: operating point {header['nom_voltage']} V {header['nom_temperature']} C, "
+        problems.add(f"{label}: operating point {header['nom_voltage']} V {header['nom_temperature']} C, "
                      f"not {voltage} V {temperature} C")
     signal = {name: value for name, value in pins.items() if name not in SUPPLIES}
     for name in sorted(set(ports) - set(signal)):
-        problems.add(f"{corner}: port {name} has no pin")
+        problems.add(f"{label}: port {name} has no pin")
     for name in sorted(set(signal) - set(ports)):
-        problems.add(f"{corner}: pin {name} is not a port")
+        problems.add(f"{label}: pin {name} is not a port")
     figures = {}
     for name in sorted(set(ports) & set(signal)):
         direction, arcs = signal[name]
         if direction != ports[name]:
-            problems.add(f"{corner}: pin {name} is {direction}, the port {ports[name]}")
+            problems.add(f"{label}: pin {name} is {direction}, the port {ports[name]}")
             continue
         kinds = {arc["type"] for arc in arcs}
         unclocked = [arc for arc in arcs if arc["related"] not in CLOCKS]
@@ -150,12 +205,12 @@ def check_view(corner, path, ports, problems):
         else:
             wanted = {"edge"}
         if not wanted and arcs:
-            problems.add(f"{corner}: pin {name} is held by case analysis but has {len(arcs)} arcs")
+            problems.add(f"{label}: pin {name} is held by case analysis but has {len(arcs)} arcs")
         for kind in sorted(wanted):
             if not any(kind in arc_kind for arc_kind in kinds):
-                problems.add(f"{corner}: pin {name} has no {kind} arc (has {sorted(kinds) or 'none'})")
+                problems.add(f"{label}: pin {name} has no {kind} arc (has {sorted(kinds) or 'none'})")
         if unclocked:
-            problems.add(f"{corner}: pin {name} has {len(unclocked)} arcs not related to a clock")
+            problems.add(f"{label}: pin {name} has {len(unclocked)} arcs not related to a clock")
         for arc in arcs:
             if arc["type"] in ("rising_edge", "falling_edge", "max_clock_tree_path", "min_clock_tree_path"):
                 for edge in ("rise", "fall"):
@@ -164,20 +219,174 @@ def check_view(corner, path, ports, problems):
     return figures
 
 
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def sdc_statements(text):
+    """write_sdc output as one line a statement, blanks collapsed"""
+    statements = []
+    current = []
+    for line in text.splitlines():
+        stripped = line.strip()
+        if not current and (not stripped or stripped.startswith("#")):
+            continue
+        current.append(stripped.rstrip("\\").strip())
+        if not stripped.endswith("\\"):
+            statements.append(" ".join(" ".join(current).split()))
+            current = []
+    if current:
+        raise ValueError("write_sdc output ends inside a statement")
+    return statements
+
+
+def read_in_sta(sdc, netlist, work, guarded):
+    """the statements that sta holds after reading the SDC, its reference pins, or the reason it did not read"""
+    tag = "guarded" if guarded else "source"
+    written = work / f"{Path(sdc).stem}_{tag}.sdc"
+    log = work / f"{Path(sdc).stem}_{tag}.log"
+    script = work / "session.tcl"
+    environment = dict(os.environ, GUARDED="1" if guarded else "0", NETLIST=str(Path(netlist).resolve()),
+                       SDC=str(Path(sdc).resolve()), WRITTEN=str(written))
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(STA + [str(script)], cwd=REPO, env=environment, stdout=output,
+                                    stderr=subprocess.STDOUT, timeout=STA_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        raise ValueError(f"sta timed out after {STA_TIMEOUT} s on {sdc}")
+    except OSError as error:
+        raise ValueError(f"could not start sta: {error}")
+    lines = log.read_text(errors="replace").splitlines()
+    refused = [line[len("SDC ERROR: "):] for line in lines if line.startswith("SDC ERROR: ")]
+    if refused:
+        if not guarded:
+            raise ValueError(f"{sdc} does not read in sta: {refused[-1]}")
+        return None, None, refused[-1]
+    if result.returncode != 0 or "SDC WRITTEN" not in lines or not written.is_file():
+        tail = " | ".join(line for line in lines[-3:] if line.strip())
+        raise ValueError(f"sta exited {result.returncode} on {sdc} without writing it back: {tail}")
+    references = [tuple(line.split(maxsplit=3)[1:]) for line in lines if line.startswith("REFERENCE ")]
+    return sdc_statements(written.read_text()), references, None
+
+
+REFERENCE_PIN = re.compile(r" -reference_pin \[get_pins \{[^}]*\}\]")
+PORTS = re.compile(r"get_ports \{([^}]+)\}")
+
+
+def check_sdc(label, corner, path, source, source_statements, session, problems):
+    text = Path(path).read_text()
+    header = []
+    for line in text.splitlines():
+        if not line.startswith("#"):
+            break
+        header.append(line)
+    header = "\n".join(header)
+    source_digest = digest(source)[:12]
+    if Path(source).name not in header or source_digest not in header:
+        problems.add(f"{label}: the comment at the top does not name {Path(source).name} (sha256 {source_digest})")
+    if not re.search(rf"\b{corner.upper()}\b", header):
+        problems.add(f"{label}: the comment at the top names no {corner.upper()} corner")
+    for number, line in enumerate(text.splitlines(), 1):
+        code = line.split("#", 1)[0]
+        if re.search(r"^\s*source\b", code) or any(word in code for word in HELPER):
+            problems.add(f"{label}: line {number} needs the sign-off helper: {line.strip()}")
+
+    statements, references, refused = session
+    if refused:
+        problems.add(f"{label}: does not read in plain sta without /opt/signoff: {refused}")
+        return {}
+    clocks = {match.group(1) for statement in statements
+              for match in [re.match(r"create_clock -name (\S+)", statement)] if match}
+    propagated = {clock for statement in statements if statement.startswith("set_propagated_clock")
+                  for clock in re.findall(r"get_clocks \{([^}]+)\}", statement)}
+    for clock in sorted(clocks - propagated):
+        problems.add(f"{label}: clock {clock} is not propagated")
+
+    kept = []
+    unreferenced = []
+    for statement in statements:
+        if statement.startswith("set_propagated_clock"):
+            continue
+        if statement.startswith(("set_input_delay", "set_output_delay")) and "-reference_pin" not in statement:
+            unreferenced.append(statement)
+        kept.append(REFERENCE_PIN.sub("", statement))
+    if unreferenced:
+        problems.add(f"{label}: {len(unreferenced)} port delays count from no reference pin, "
+                     f"first: {unreferenced[0]}")
+    chosen = {}
+    for clock, kind, pin in references:
+        chosen.setdefault(clock, []).append(pin)
+        if kind != "register":
+            problems.add(f"{label}: reference pin {pin} of {clock} is no register clock pin on {clock}")
+    for clock, pins in sorted(chosen.items()):
+        if len(pins) != 1:
+            problems.add(f"{label}: {clock} counts from {len(pins)} reference pins, not one")
+
+    # the same constraints as the source, reference pins aside
+    for name, one, other in (("missing", source_statements, kept), ("added", kept, source_statements)):
+        differ = collections.Counter(one) - collections.Counter(other)
+        if not differ:
+            continue
+        lines = sorted(differ.elements())
+        ports = sorted({port for line in lines for port in PORTS.findall(line)})
+        shown = ", ".join(ports[:6]) + (f" and {len(ports) - 6} more" if len(ports) > 6 else "")
+        problems.add(f"{label}: {len(lines)} constraints {name} against {Path(source).name}"
+                     + (f", on ports {shown}" if ports else "") + f"; first: {lines[0]}")
+    return {clock: pins[0] for clock, pins in chosen.items()}
+
+
 def main(argv):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     for corner in CORNERS:
-        parser.add_argument(f"--{corner}", required=True, help=f"Liberty view at {corner}")
+        parser.add_argument(f"--{corner}", required=True, help=f"function-mode model at {corner}")
+    for corner in CORNERS:
+        parser.add_argument(f"--shift-{corner}", required=True, help=f"shift-mode model at {corner}")
+    for mode in MODES:
+        parser.add_argument(f"--{mode}-source", required=True, help=f"the {mode} SDC that the flow reads")
+        parser.add_argument(f"--{mode}-sdc", required=True, nargs=len(CORNERS),
+                            metavar=tuple(corner.upper() for corner in CORNERS),
+                            help=f"the {mode} SDC written out for the top, at each corner")
     args = parser.parse_args(argv[1:])
+    models = {(mode, corner): getattr(args, corner if mode == "func" else f"{mode}_{corner}")
+              for mode in MODES for corner in CORNERS}
+    written = {(mode, corner): path for mode in MODES
+               for corner, path in zip(CORNERS, getattr(args, f"{mode}_sdc"))}
+    sources = {mode: getattr(args, f"{mode}_source") for mode in MODES}
+
+    def label(mode, corner):
+        return corner if mode == "func" else f"{mode} {corner}"
+
     problems = Problems()
     try:
         ports = read_ports(args.netlist)
         width, height = read_die(args.def_file)
         macro, size, lef_pins = read_lef(args.lef)
-        figures = {corner: check_view(corner, getattr(args, corner), ports, problems) for corner in CORNERS}
+        figures = {key: check_view(label(*key), key[1], path, ports, problems) for key, path in models.items()}
+        for path in list(written.values()) + list(sources.values()):
+            if not Path(path).is_file():
+                raise ValueError(f"no SDC {path}")
+
+        # each SDC in a session of its own, two at a time
+        with tempfile.TemporaryDirectory(prefix="views_check_") as folder:
+            work = Path(folder)
+            (work / "session.tcl").write_text(SDC_SESSION)
+            with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+                source_runs = {mode: pool.submit(read_in_sta, path, args.netlist, work, False)
+                               for mode, path in sources.items()}
+                written_runs = {key: pool.submit(read_in_sta, path, args.netlist, work, True)
+                                for key, path in written.items()}
+                source_statements = {mode: run.result()[0] for mode, run in source_runs.items()}
+                sessions = {key: run.result() for key, run in written_runs.items()}
+        for mode, statements in source_statements.items():
+            if not any(statement.startswith("set_input_delay") for statement in statements):
+                raise ValueError(f"{sources[mode]} sets no input delay in sta")
+        references = {key: check_sdc(f"sdc {key[0]} {key[1]}", key[1], path, sources[key[0]],
+                                     source_statements[key[0]], sessions[key], problems)
+                      for key, path in written.items()}
     except (OSError, ValueError) as error:
         print(f"VIEWS FAIL: {error}")
         return 1
@@ -204,25 +413,34 @@ def main(argv):
             problems.add(f"lef: no {name} pin")
 
     # each corner slower than the next faster one, arc by arc
-    common = set(figures["ss"]) & set(figures["tt"]) & set(figures["ff"])
-    if not common:
-        problems.add("no clock-to-output or insertion arc common to the three views")
-    disordered = sorted(key for key in common
-                        if not figures["ff"][key] < figures["tt"][key] < figures["ss"][key])
-    for key in disordered[:20]:
-        problems.add(f"order: {key[0]} {key[1]} {key[3]}: ff {figures['ff'][key]:.1f}, "
-                     f"tt {figures['tt'][key]:.1f}, ss {figures['ss'][key]:.1f} ps")
-    if len(disordered) > 20:
-        problems.add(f"order: {len(disordered) - 20} more arcs out of order")
+    compared = {}
+    for mode in MODES:
+        prefix = "order" if mode == "func" else f"{mode} order"
+        views = {corner: figures[(mode, corner)] for corner in CORNERS}
+        common = set(views["ss"]) & set(views["tt"]) & set(views["ff"])
+        compared[mode] = len(common)
+        if not common:
+            problems.add(f"{prefix}: no clock-to-output or insertion arc common to the three views")
+        disordered = sorted(key for key in common if not views["ff"][key] < views["tt"][key] < views["ss"][key])
+        for key in disordered[:20]:
+            problems.add(f"{prefix}: {key[0]} {key[1]} {key[3]}: ff {views['ff'][key]:.1f}, "
+                         f"tt {views['tt'][key]:.1f}, ss {views['ss'][key]:.1f} ps")
+        if len(disordered) > 20:
+            problems.add(f"{prefix}: {len(disordered) - 20} more arcs out of order")
 
-    print(f"{'corner':<8}{'insertion clk':>15}{'insertion ring_clk':>20}{'worst clock-to-output':>23}")
-    for corner in CORNERS:
-        values = figures[corner]
+    print(f"{'mode':<7}{'corner':<8}{'insertion clk':>15}{'insertion ring_clk':>20}{'worst clock-to-output':>23}")
+    for mode, corner in models:
+        values = figures[(mode, corner)]
         insertion = {clock: max((v for k, v in values.items() if k[0] == clock and k[1] == "max_clock_tree_path"),
                                 default=float("nan")) for clock in sorted(CLOCKS)}
         output = max((v for k, v in values.items() if k[1].endswith("_edge")), default=float("nan"))
-        print(f"{corner:<8}{insertion['clk']:>13.1f}ps{insertion['ring_clk']:>18.1f}ps{output:>21.1f}ps")
-    print(f"ports {len(ports)}, arcs compared across corners {len(common)}, lef pins {len(lef_pins)}")
+        print(f"{mode:<7}{corner:<8}{insertion['clk']:>13.1f}ps{insertion['ring_clk']:>18.1f}ps{output:>21.1f}ps")
+    print(f"{'mode':<7}{'corner':<8}reference pins")
+    for (mode, corner), chosen in references.items():
+        named = ", ".join(f"{clock} {pin}" for clock, pin in sorted(chosen.items())) or "none"
+        print(f"{mode:<7}{corner:<8}{named}")
+    print(f"ports {len(ports)}, arcs compared across corners {compared['func']} func and {compared['shift']} shift, "
+          f"lef pins {len(lef_pins)}, sdc files {len(written)}")
     for problem in problems:
         print(problem)
     if problems:
