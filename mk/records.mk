@@ -1,0 +1,38 @@
+RECORDS_SIGNOFF ?= build/signoff/itm
+RECORDS_DIR = $(B)/reports
+
+.PHONY: records clone-record stage-record paths-record worst-record slack-record
+
+# The records read a finished build and sign-off run and never start a flow stage, so that a table
+# can be taken again without rebuilding; each script fails on a missing input.
+records: clone-record stage-record worst-record slack-record
+
+clone-record:
+	@mkdir -p $(RECORDS_DIR)
+	CLONE_FINAL_DB=$(B)/final/itm.odb CLONE_FINAL_SPEF=$(B)/final/itm.spef CLONE_LIST=$(B)/clone/clones.tsv \
+		CLONE_REPORT=$(B)/clone/clone_report.txt CLONE_FINAL_REPORT=$(RECORDS_DIR)/clone_final.txt \
+		$(OPENROAD) scripts/clone_final.tcl 2>&1 | tee $(RECORDS_DIR)/clone_final.log
+
+stage-record:
+	@mkdir -p $(RECORDS_DIR)
+	STAGE_DB=$(B)/final/itm.odb STAGE_SPEF=$(B)/final/itm.spef STAGE_REPORT=$(RECORDS_DIR)/stage_report.txt \
+		$(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(RECORDS_DIR)/stage_report.log
+
+# one session for each mode and corner, as sign-off times them
+paths-record:
+	@mkdir -p $(RECORDS_DIR)/paths
+	for mode in func shift; do \
+		for corner in ss ff; do \
+			PATHS_DB=$(B)/final/itm.odb PATHS_SPEF=$(B)/final/itm.spef PATHS_DIR=$(RECORDS_DIR)/paths \
+				PATHS_MODE=$$mode PATHS_CORNERS=$$corner $(OPENROAD) scripts/flow_paths.tcl 2>&1 \
+				| tee $(RECORDS_DIR)/paths/paths_$${mode}_$$corner.log; \
+		done; \
+	done
+
+worst-record: paths-record
+	python3 scripts/worst_paths.py --signoff $(RECORDS_SIGNOFF) --paths $(RECORDS_DIR)/paths \
+		--out $(RECORDS_DIR)/worst_paths.txt
+
+slack-record: paths-record
+	python3 scripts/slack_compare.py --signoff $(RECORDS_SIGNOFF) --flow $(RECORDS_DIR)/paths \
+		--out $(RECORDS_DIR)/slack_compare.txt
