@@ -140,7 +140,7 @@ early: $(B)/place/itm.odb
 
 # test command of the README: every step runs, and the last line counts them
 CI_CORES ?= 8
-CI_STEPS := ci-model ci-cases ci-function ci-flow ci-early
+CI_STEPS := ci-model ci-cases ci-function ci-prove ci-flow ci-early
 .PHONY: ci $(CI_STEPS) signoff own-checks own-negative
 
 ci:
@@ -159,6 +159,8 @@ ci-cases:
 
 ci-function:
 	$(SIGNOFF) run signoff/itm.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out build/signoff/ci
+
+ci-prove: prove
 
 ci-early: $(B)/place/itm.odb
 	$(SIGNOFF) run signoff/itm.toml --early $(B)/place/itm.odb --out build/signoff/early

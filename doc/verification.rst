@@ -158,3 +158,213 @@ clean build of commit ``309ec32``, in which every check ran after one
 The negative runs depend on names in the current build (chain 3, stage05,
 chain 7, ``pix_out_valid``). If those change, the runner stops with a miss
 rather than a pass.
+
+k-induction proofs
+------------------
+
+The fixed latency and the frame-boundary table swap are proved on the control
+logic by k-induction, as described in *k-Induction for Unbounded Safety
+Verification* (section Algorithm). A base case checks every cycle from
+power-up to a bounded depth, and an inductive step shows that properties which
+hold on k consecutive cycles also hold on the next one. Both proofs run in
+SymbiYosys in ``mode prove`` with the smtbmc engine and Yices, on the RTL as
+``read_slang`` reads it. The widest sum in either proof has 20 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Logic under proof
+     - Time step
+   * - ``formal/latency.sby``
+     - ``itm`` itself, with the data, fabric, ring and scan ports open or tied
+       low. What remains is the cone of ``pix_out_valid`` and the output
+       flags, that is the reset synchronizer, the input registers,
+       ``itm_frame_timing``, the valid pipelines of both lanes and the output
+       registers.
+     - one ``clk`` cycle
+   * - ``formal/swap.sby``
+     - ``itm_frame_timing``, ``itm_shadow_bank`` and ``itm_table_bank``,
+       connected as in ``itm``, with every input free
+     - half a ``clk`` cycle, because the table and shadow words run on gated
+       clocks
+
+The ICG cell behind ``itm_clock_gate`` is replaced by a behavioural model (a
+latch on the enable, open while the clock is low, and an AND gate), and the
+SRAM macro is a black box. Both are in ``formal/cells.sv``.
+
+Properties
+~~~~~~~~~~
+
+The latency proof compares the pixel outputs with a model of the input stream
+kept at the ports. The model measures the period of each line from its first
+pair to the first pair of the next line and predicts each output pair from
+the line that it belongs to. The swap proof compares the active bank with the
+shadow bank and with the pending flag as the specification defines it, set by
+a write of the commit register and cleared at a frame start or a compute
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Statement
+   * - ``output_valid``, ``output_sof``, ``output_eol``, ``output_eof``
+     - Output pair c of line m leaves exactly one period of line m plus
+       ``D`` cycles after input pair c of line m, and a pair of the last
+       line one period of the line before it plus ``D`` cycles after its
+       input. No other output valid occurs, the flags sit on the pairs that
+       the interface specification names, and a reset drops every pair in
+       flight. This is checked in every cycle after the first reset.
+   * - ``period_measured``
+     - The measured period of the ``line`` register equals the period of the
+       model.
+   * - ``empty_at_frame_start``
+     - In the cycle of a frame start, in which a swap loads the active bank,
+       no pair is in the valid pipeline of the frame timing, in either lane
+       or in the output register.
+   * - ``frame_start_is_input_sof``
+     - The banks see a frame start exactly in the cycle after the frame
+       timing takes a pair with ``pix_in_sof``.
+   * - ``active_steady``
+     - The active bank keeps its value in every cycle, except after a frame
+       start with a commit pending or after a compute reset.
+   * - ``swap_takes_shadow``
+     - After a frame start with a commit pending, all 1,783 bits of the
+       active bank equal the shadow bank of the cycle before.
+   * - ``reset_loads_pass_through``
+     - After a compute reset reaches the active bank, the bank holds the
+       pass-through set.
+
+Assumptions
+~~~~~~~~~~~
+
+The latency proof constrains the pixel input only from the first pair with
+``pix_in_sof`` that the block takes after each reset, and only by rules of the
+specification (Frames and lines). A frame opens with ``pix_in_sof``, no pair
+arrives between frames, a line has no gap and keeps the width of the first
+line within the width range, a frame has two lines or more, and the vertical
+blanking and the period limit hold. Two rules are weakened. Between two lines
+of a frame one cycle without a pair is enough, where the horizontal blanking
+rule asks for more, and the tolerance of each period around the first period
+of the frame is not assumed. The latency therefore also holds for frames that
+break those two rules, as the interface specification requires. ``rst_n`` is
+free and has no minimum low time, so a reset may start and end anywhere, in
+the middle of a frame included. Whatever arrives after a reset and before the
+next ``pix_in_sof``, such as the rest of a cut frame, is free. The model takes
+a port sample in each cycle in which the synchronized reset is low, as the
+input register does.
+
+The swap proof assumes functional mode (``scan_en`` low) and nothing else. The
+compute reset, the pixel flags at the frame timing and the ring request at
+the shadow bank may change in any step, so the proof holds for any ring
+traffic, including table writes while a commit is pending.
+
+Induction needs strengthening invariants, each asserted and so proved with
+the properties. In the latency proof they tie the registers of the frame
+timing to the model one cycle behind the port: the framing flags, the cycle
+counter (restarted by the replay and saturating), the replay mark and state,
+the index of the last pair and every stage of the valid and flag delay lines.
+They also keep the model consistent with itself (widths and blanking). In the
+swap proof they tie the pending flag and the registered copy of the reset to
+the model.
+
+Results
+~~~~~~~
+
+Figures from ``make prove`` on the RTL of commit ``309ec32``, which is
+unchanged since the freeze. ``make prove`` runs both proofs and their covers
+and took 3 min 10 s in all. It fails unless each run reports PASS, so an
+undecided inductive step (sby UNKNOWN), an unreached cover or a run that
+reaches its time limit fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Base case
+     - Induction length
+     - Run time
+     - Result
+   * - latency
+     - 44 cycles
+     - 16 cycles
+     - 91 s
+     - PASS
+   * - swap
+     - 16 steps (8 cycles)
+     - 5 steps
+     - 27 s
+     - PASS
+
+The latency base case runs from a reset at power-up through the whole
+smallest frame that the assumptions allow, up to the last pair of its
+replayed line (cycle 42). A mutant whose outputs go wrong in such a frame
+therefore fails with a counterexample rather than an undecided induction. The
+induction length of the latency proof is that of the pixel pipeline.
+
+The covers show that the checked cases are reachable under the assumptions.
+Steps are cycles in the latency proof and half cycles in the swap proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cover
+     - Reached at step
+   * - first output line
+     - 26
+   * - output line of a frame taken after a reset that cut a frame whose
+       rest still arrived
+     - 29
+   * - last pair of a replayed line
+     - 42
+   * - frame start after a whole frame has left, with no reset between
+     - 60
+   * - swap that changes the active bank
+     - 9
+
+``make prove-negative`` runs each proof on a mutated copy of the RTL, which
+must fail with a counterexample, in 45 s for all five. The same runs are the
+``formal_proofs`` case of ``tests/own/negative.py``. The replay mutant fails
+first on the invariant that ties the replay state, in the cycle in which the
+extra pair enters the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - First failing assertion
+   * - ``latency_off_by_one``
+     - ``pixel_valid`` taken one stage late in ``itm_frame_timing``
+     - ``output_valid``, cycle 26
+   * - ``replay_one_pair_long``
+     - the replayed line ends one pair late in ``itm_frame_timing``
+     - ``replay_valid_follows``, cycle 28
+   * - ``swap_without_commit``
+     - ``swap`` on every frame start in ``itm_shadow_bank``
+     - ``active_steady``, step 7
+   * - ``swap_mid_frame``
+     - ``swap`` whenever a commit is pending in ``itm_shadow_bank``
+     - ``active_steady``, step 9
+   * - ``partial_copy``
+     - the upper 16 gain words not taken at a swap in ``itm_table_bank``
+     - ``swap_takes_shadow``, step 9
+
+Not proved
+~~~~~~~~~~
+
+The proofs cover ``LANES = 2`` only and the RTL, not the netlists. They say
+nothing about pixel data or the arithmetic of the lanes, and nothing about
+``timing_error``, the status register or the read-back. The output timing of
+frames that break the other timing rules is not proved, although the
+interface specification keeps it, and one such frame does lose it. When the
+last line of a frame has a single pair, the line start takes priority over the
+end of the frame, the replay is never armed and the last output line is
+missing. Lines with no cycle between them fail the inductive step on the
+replay state and are left out. A ``pix_in_sof`` that ends a running replay is
+excluded by the vertical blanking rule. The ring node, its refusal of table
+writes while a commit is pending and the clock-domain crossing of its request
+are outside the swap proof. So is the pass-through load of the shadow bank,
+which needs the minimum reset length. Scan mode and the clock-gate cell itself
+are not proved, because the model stands in for the cell.

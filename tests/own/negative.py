@@ -19,6 +19,7 @@ DELAY_CELL = "HB4xp67_ASAP7_75t_R"
 DELAY_COUNT = 4
 SPREAD_LIMIT_PS = 250.0
 SLVT_LIMIT_PCT = 35.0
+ROUTE_CHANGED_PCT = "0.5"
 
 # scratch session that puts delay cells ahead of the worst D pin of one stage
 SLOW_STAGE_TCL = r"""
@@ -335,7 +336,10 @@ def views_check(build, work, environment, timeout):
     files = {name: views / name for name in ("itm.lef", "itm_ss.lib", "itm_tt.lib", "itm_ff.lib")}
     netlist = build / "final" / "itm.v"
     def_file = build / "final" / "itm.def"
-    need(netlist, def_file, *files.values())
+    shift = {corner: views / f"itm_shift_{corner}.lib" for corner in ("ss", "tt", "ff")}
+    written = {(mode, corner): views / f"itm_{mode}_{corner}.sdc"
+               for mode in ("func", "shift") for corner in ("ss", "tt", "ff")}
+    need(netlist, def_file, *files.values(), *shift.values(), *written.values())
     # the fast view as a session with every corner loaded would write it: the slow corner's delays
     bad_fast = work / "itm_ff.lib"
     bad_fast.write_text(files["itm_ss.lib"].read_text().replace("library (itm_ss)", "library (itm_ff)", 1))
@@ -343,6 +347,11 @@ def views_check(build, work, environment, timeout):
     command = [sys.executable, "scripts/views_check.py", "--netlist", str(netlist), "--def", str(def_file),
                "--lef", str(files["itm.lef"]), "--ss", str(files["itm_ss.lib"]),
                "--tt", str(files["itm_tt.lib"]), "--ff", str(bad_fast)]
+    for corner, path in shift.items():
+        command += [f"--shift-{corner}", str(path)]
+    for mode in ("func", "shift"):
+        command += [f"--{mode}-source", f"constraints/itm_{mode}.sdc", f"--{mode}-sdc"]
+        command += [str(written[(mode, corner)]) for corner in ("ss", "tt", "ff")]
     status, lines = run(command, work / "check.log", timeout, environment)
     failure = [re.fullmatch(r"VIEWS FAIL: (\d+) problems?", line) for line in lines]
     failure = [match for match in failure if match]
@@ -357,6 +366,379 @@ def views_check(build, work, environment, timeout):
     return f"the slow view given as the fast one, {len(ordered)} order lines and the operating point"
 
 
+def views_sdc(build, work, environment, timeout):
+    views = build / "views"
+    netlist = build / "final" / "itm.v"
+    def_file = build / "final" / "itm.def"
+    models = {f"--{corner}": views / f"itm_{corner}.lib" for corner in ("ss", "tt", "ff")}
+    models.update({f"--shift-{corner}": views / f"itm_shift_{corner}.lib" for corner in ("ss", "tt", "ff")})
+    written = {(mode, corner): views / f"itm_{mode}_{corner}.sdc"
+               for mode in ("func", "shift") for corner in ("ss", "tt", "ff")}
+    need(netlist, def_file, views / "itm.lef", *models.values(), *written.values())
+    # the typical func SDC for the top without the pixel inputs' late input delay
+    lines = written[("func", "tt")].read_text().splitlines()
+    kept = [line for line in lines if not re.match(r"\s*set_input_delay\b.*-max \S+ \[get_ports pix_in_\*\]", line)]
+    if len(kept) != len(lines) - 1:
+        raise Miss(f"no single -max input delay on pix_in_* in {written[('func', 'tt')]}")
+    written[("func", "tt")] = work / "itm_func_tt.sdc"
+    written[("func", "tt")].write_text("\n".join(kept) + "\n")
+
+    command = [sys.executable, "scripts/views_check.py", "--netlist", str(netlist), "--def", str(def_file),
+               "--lef", str(views / "itm.lef")]
+    for option, path in models.items():
+        command += [option, str(path)]
+    for mode in ("func", "shift"):
+        command += [f"--{mode}-source", f"constraints/itm_{mode}.sdc", f"--{mode}-sdc"]
+        command += [str(written[(mode, corner)]) for corner in ("ss", "tt", "ff")]
+    status, output = run(command, work / "check.log", timeout, environment)
+    failure = [re.fullmatch(r"VIEWS FAIL: (\d+) problems?", line) for line in output]
+    failure = [match for match in failure if match]
+    problems = [line for line in output if re.match(r"(ss|tt|ff|lef|order|shift \w+|sdc \w+ \w+): ", line)]
+    if status == 0 or not failure:
+        raise Miss(f"no VIEWS FAIL line, exit {status}: {last_line(output)}")
+    missing = [re.match(r"sdc func tt: (\d+) constraints missing against itm_func\.sdc, on ports pix_in_", line)
+               for line in problems]
+    missing = [match for match in missing if match]
+    if int(failure[-1].group(1)) != len(problems) or not missing \
+            or any(not line.startswith("sdc func tt: ") for line in problems):
+        raise Miss(f"failed, but not only on the pixel inputs of the typical func SDC: {failure[-1].group(0)}")
+    return f"the typical func SDC without the late input delay on pix_in_*, {missing[0].group(1)} constraints missing"
+
+
+def route_diff(build, work, environment, timeout):
+    before = build / "route" / "itm.def"
+    after = build / "eco" / "itm.def"
+    touched = [build / "eco" / "touched_setup.txt", build / "eco" / "touched_hold.txt"]
+    need(before, after, *touched)
+    names = set()
+    for path in touched:
+        names.update(line.strip() for line in path.read_text().splitlines() if line.strip())
+    # one untouched routed net in fifty moved by one unit, as a stage that routed them again would
+    text = after.read_text()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    statements = text[start:end].split(";\n")
+    moved = 0
+    seen = 0
+    for index, statement in enumerate(statements):
+        head = re.search(r"^\s*-\s+(\S+)", statement, re.M)
+        routed = re.search(r"\+ ROUTED \S+ \( (\d+)", statement)
+        if not head or not routed or head.group(1) in names:
+            continue
+        seen += 1
+        if seen % 50:
+            continue
+        value = int(routed.group(1)) + 1
+        statements[index] = statement[:routed.start(1)] + str(value) + statement[routed.end(1):]
+        moved += 1
+    if not moved:
+        raise Miss(f"no untouched routed net in {after}")
+    bad = work / "itm.def"
+    bad.write_text(text[:start] + ";\n".join(statements) + text[end:])
+
+    command = [sys.executable, "scripts/route_diff.py", str(before), str(bad), *map(str, touched),
+               "--list", "0", "--max-changed-pct", ROUTE_CHANGED_PCT]
+    status, lines = run(command, work / "check.log", timeout, environment)
+    failure = [re.fullmatch(r"ROUTE DIFF FAIL: (\d+) untouched nets changed their routing", line) for line in lines]
+    failure = [match for match in failure if match]
+    if status == 0 or not failure:
+        raise Miss(f"no ROUTE DIFF FAIL line on changed nets, exit {status}: {last_line(lines)}")
+    if int(failure[-1].group(1)) < moved:
+        raise Miss(f"failed on {failure[-1].group(1)} nets, fewer than the {moved} moved")
+    return f"{moved} untouched nets moved by one unit, {failure[-1].group(1)} reported changed"
+
+
+def clone_final(build, work, environment, timeout):
+    database = build / "final" / "itm.odb"
+    spef = build / "final" / "itm.spef"
+    listing = build / "clone" / "clones.tsv"
+    stage_report = build / "clone" / "clone_report.txt"
+    need(database, spef, listing, stage_report)
+    rows = [line.split("\t") for line in listing.read_text().splitlines()
+            if line and not line.startswith(("#", "original")) and len(line.split("\t")) == 5]
+    if not rows:
+        raise Miss(f"no clone in {listing}")
+    original, clone, loads, slack, moved = rows[0]
+    suffix = re.search(r"_clone\d+$", clone)
+    report_rows = [line for line in stage_report.read_text().splitlines()
+                   if suffix and line.split()[:2] == [original, suffix.group(0)]]
+    if not report_rows:
+        raise Miss(f"{clone} has no row in {stage_report}")
+
+    # a clone that both listings name and the final layout does not hold
+    missing = f"{original}_clone9"
+    if missing in listing.read_text():
+        raise Miss(f"{missing} is a clone of the build")
+    bad_listing = work / "clones.tsv"
+    bad_listing.write_text(listing.read_text().rstrip("\n") + f"\n{original}\t{missing}\t{loads}\t{slack}\t{moved}\n")
+    bad_report = work / "clone_report.txt"
+    bad_report.write_text(stage_report.read_text().rstrip("\n") + "\n"
+                          + re.sub(r"\s_clone\d+\s", " _clone9 ", report_rows[0], count=1) + "\n")
+
+    check = dict(environment, CLONE_FINAL_DB=str(database), CLONE_FINAL_SPEF=str(spef), CLONE_LIST=str(bad_listing),
+                 CLONE_REPORT=str(bad_report), CLONE_FINAL_REPORT=str(work / "clone_final.txt"))
+    status, lines = run(OPENROAD + ["scripts/clone_final.tcl"], work / "check.log", timeout, check)
+    failure = [line for line in lines if line.startswith("CLONE FINAL FAIL: ")]
+    if status == 0 or not failure:
+        raise Miss(f"no CLONE FINAL FAIL line, exit {status}: {last_line(lines)}")
+    if not failure[-1].startswith(f"CLONE FINAL FAIL: {missing} is not a register of "):
+        raise Miss(f"failed, but not on {missing}: {failure[-1]}")
+    return f"{missing} added to the clone listing and the clone stage report"
+
+
+def flow_paths(build, work, environment, timeout):
+    database = build / "final" / "itm.odb"
+    spef = build / "final" / "itm.spef"
+    need(database, spef)
+    text = spef.read_bytes()
+    first = text.find(b"\n*D_NET ")
+    cut = text.find(b"\n*D_NET ", first + (len(text) - first) // 2)
+    if first < 0 or cut < 0:
+        raise Miss(f"no net sections in {spef}")
+    nets = text.count(b"\n*D_NET ")
+    dropped = text.count(b"\n*D_NET ", cut)
+
+    # the extracted parasitics cut off at half their nets
+    bad_spef = work / "itm.spef"
+    bad_spef.write_bytes(text[:cut + 1])
+    del text
+    check = dict(environment, PATHS_DB=str(database), PATHS_SPEF=str(bad_spef), PATHS_DIR=str(work / "paths"),
+                 PATHS_MODE="func", PATHS_CORNERS="ss")
+    status, lines = run(OPENROAD + ["scripts/flow_paths.tcl"], work / "check.log", timeout, check)
+    failure = [re.fullmatch(r"PATHS FAIL: (\d+) drivers with loads have no or partial parasitics in (\S+), .+", line)
+               for line in lines]
+    failure = [match for match in failure if match]
+    if status == 0 or not failure:
+        raise Miss(f"no PATHS FAIL line on parasitics, exit {status}: {last_line(lines)}")
+    if failure[-1].group(2) != str(bad_spef) or int(failure[-1].group(1)) < dropped // 2:
+        raise Miss(f"failed, but not on the {dropped} dropped nets: {failure[-1].group(0)}")
+    return f"SPEF without {dropped} of {nets} nets, {failure[-1].group(1)} drivers without parasitics"
+
+
+def slack_compare(build, work, environment, timeout):
+    signoff = build.parent / "signoff" / build.name
+    flow = work / "paths"
+    flow.mkdir()
+    shifted = None
+    for mode in ("func", "shift"):
+        for check, side, corner in (("setup", "max", "SS"), ("hold", "min", "FF")):
+            facts = signoff / "timing" / mode / corner / "sta.tsv"
+            need(facts)
+            rows = sorted((float(fields[4]) * 1000.0, fields[5], fields[6])
+                          for fields in (line.split("\t") for line in facts.read_text().splitlines())
+                          if fields[:2] == ["slack", side] and len(fields) == 7 and fields[6])
+            if not rows:
+                raise Miss(f"no {side} slacks with a startpoint in {facts}")
+
+            # the flow's reports as a copy of sign-off's paths, the worst func setup path 5 ps short
+            if (mode, check) == ("func", "setup"):
+                shifted = rows[0]
+                rows[0] = (shifted[0] - 5.0, shifted[1], shifted[2])
+            heading = "max_delay/setup" if side == "max" else "min_delay/hold"
+            ends = [f"{heading} group clk", ""] + [f"{end} (cell) 0.00 0.00 {slack:.2f} (MET)" for slack, end, _ in rows]
+            starts = ["Startpoint Endpoint Slack", "-" * 40] + [f"{start} (cell) {end} (cell) {slack:.2f}"
+                                                                for slack, end, start in rows]
+            (flow / f"paths_{mode}_{corner}_{check}.txt").write_text("\n".join(ends) + "\n")
+            (flow / f"paths_{mode}_{corner}_{check}_summary.txt").write_text("\n".join(starts) + "\n")
+
+    command = [sys.executable, "scripts/slack_compare.py", "--signoff", str(signoff), "--flow", str(flow)]
+    status, lines = run(command, work / "check.log", timeout, environment)
+    failure = [re.fullmatch(r"SLACK COMPARE FAIL: (\d+) of \d+ paths differ by more than [\d.]+ ps, (\d+) not found"
+                            r"(?:, first (.+))?", line) for line in lines]
+    failure = [match for match in failure if match]
+    if status == 0 or not failure:
+        raise Miss(f"no SLACK COMPARE FAIL line with counts, exit {status}: {last_line(lines)}")
+    if failure[-1].group(1, 2, 3) != ("1", "0", f"func setup SS {shifted[1]}"):
+        raise Miss(f"failed, but not on {shifted[1]} alone: {failure[-1].group(0)}")
+    return f"the flow's slack at {shifted[1]} 5 ps under sign-off's"
+
+
+def worst_paths(build, work, environment, timeout):
+    signoff = build.parent / "signoff" / build.name
+    facts = signoff / "timing" / "func" / "SS" / "sta.tsv"
+    need(facts)
+    rows = sorted((float(fields[4]) * 1000.0, fields[5], fields[6])
+                  for fields in (line.split("\t") for line in facts.read_text().splitlines())
+                  if fields[:2] == ["slack", "max"] and len(fields) == 7 and fields[6])
+    if len(rows) < 2:
+        raise Miss(f"fewer than two setup paths with a startpoint in {facts}")
+
+    # the own session's report without sign-off's worst path
+    _, end, start = rows[0]
+    paths = work / "paths"
+    paths.mkdir()
+    ends = ["max_delay/setup group clk", ""] + [f"{end} (cell) 0.00 0.00 {slack:.2f} (MET)" for slack, end, _ in rows[1:]]
+    starts = ["Startpoint Endpoint Slack", "-" * 40] + [f"{start} (cell) {end} (cell) {slack:.2f}"
+                                                        for slack, end, start in rows[1:]]
+    (paths / "paths_func_SS_setup.txt").write_text("\n".join(ends) + "\n")
+    (paths / "paths_func_SS_setup_summary.txt").write_text("\n".join(starts) + "\n")
+
+    command = [sys.executable, "scripts/worst_paths.py", "--signoff", str(signoff), "--paths", str(paths)]
+    status, lines = run(command, work / "check.log", timeout, environment)
+    failure = [line for line in lines if re.fullmatch(r"WORST PATHS FAIL: \d+ of the worst paths .+", line)]
+    problems = [line for line in lines if line.startswith("problem: ")]
+    if status == 0 or not failure:
+        raise Miss(f"no WORST PATHS FAIL line, exit {status}: {last_line(lines)}")
+    if problems != [f"problem: {start} to {end} is not in the own report"]:
+        raise Miss(f"failed, but not on {start} to {end} alone: {failure[-1]}")
+    return f"{start} to {end} left out of the own report"
+
+
+def clock_tree_report(build, work, environment, timeout):
+    database = build / "final" / "itm.odb"
+    spef = build / "final" / "itm.spef"
+    need(database, spef)
+
+    # the extracted parasitics without the register leaves of the ungated trunk
+    leaf = re.compile(r"clknet_leaf_\d+_clk_regs")
+    indices = set()
+    dropped = 0
+    bad_spef = work / "itm.spef"
+    with open(spef, errors="replace") as source, open(bad_spef, "w") as target:
+        skip = False
+        for line in source:
+            fields = line.split()
+            if len(fields) == 2 and fields[0].startswith("*") and leaf.fullmatch(fields[1]):
+                indices.add(fields[0])
+            elif line.startswith("*D_NET ") and len(fields) > 1:
+                skip = fields[1] in indices or bool(leaf.fullmatch(fields[1]))
+                dropped += skip
+            if not skip:
+                target.write(line)
+            elif line.startswith("*END"):
+                skip = False
+    if not dropped:
+        raise Miss(f"no register leaf of clk in {spef}")
+
+    check = dict(environment, CLOCK_DB=str(database), CLOCK_SPEF=str(bad_spef), CLOCK_CORNER="ss",
+                 CLOCK_REPORT=str(work / "clock_tree.txt"))
+    status, lines = run(OPENROAD + ["scripts/clock_tree_report.tcl"], work / "check.log", timeout, check)
+    failure = [re.fullmatch(r"CLOCK TREE FAIL: (\d+) clock tree drivers have no parasitics in (\S+), first \S+", line)
+               for line in lines]
+    failure = [match for match in failure if match]
+    if status == 0 or not failure:
+        raise Miss(f"no CLOCK TREE FAIL line on parasitics, exit {status}: {last_line(lines)}")
+    if int(failure[-1].group(1)) != dropped or failure[-1].group(2) != str(bad_spef):
+        raise Miss(f"failed, but not on the {dropped} dropped leaves: {failure[-1].group(0)}")
+    return f"SPEF without the {dropped} register leaves of the ungated trunk"
+
+
+def hold_buffers(build, work, environment, timeout):
+    database = build / "final" / "itm.odb"
+    spef = build / "final" / "itm.spef"
+    chain_file = build / "clone" / "scan_chains.txt"
+    need(database, spef, chain_file)
+    _, chains = read_chains(chain_file)
+    members = chains.get(SCAN_CHAIN)
+    if not members:
+        raise Miss(f"chain {SCAN_CHAIN} is not in {chain_file}")
+    middle = len(members) // 2
+    candidates = work / "candidates.txt"
+    candidates.write_text("\n".join(name for _, name, _ in members[middle:] + members[:middle]) + "\n")
+
+    # a scan flop of the middle of the chain takes SI from a logic gate; the first with a bare QN link is picked,
+    # so that no hold cell is left without loads
+    session = work / "break_link.tcl"
+    session.write_text(r"""
+source flow/lib/common.tcl
+read_db $::env(SOURCE_DB)
+set block [ord::get_db_block]
+set logic ""
+foreach inst [$block getInsts] {
+    if {[regexp {^_[0-9]+_$} [$inst getName]] && [regexp {^(NAND2|NOR2)x} [[$inst getMaster] getName]]} {
+        set logic $inst
+        break
+    }
+}
+set target ""
+set in [open $::env(CANDIDATES)]
+while {$target eq "" && [gets $in name] >= 0} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} continue
+    foreach pin [[[$inst findITerm SI] getNet] getITerms] {
+        if {[$pin isOutputSignal] && [regexp {^SDF} [[[$pin getInst] getMaster] getName]]} { set target $inst }
+    }
+}
+close $in
+if {$target eq "" || $logic eq ""} {
+    puts "BROKEN none"
+    exit 1
+}
+[$target findITerm SI] disconnect
+[$target findITerm SI] connect [[$logic findITerm Y] getNet]
+write_db $::env(TARGET_DB)
+puts "BROKEN [verilog_name [$target getName]] [verilog_name [$logic getName]]"
+""")
+    bad_database = work / "itm.odb"
+    status, lines = run(OPENROAD + [str(session)], work / "break_link.log", timeout,
+                        dict(environment, SOURCE_DB=str(database), TARGET_DB=str(bad_database), CANDIDATES=str(candidates)))
+    broken = [line.split() for line in lines if line.startswith("BROKEN ")]
+    if status != 0 or not broken or len(broken[-1]) != 3 or not bad_database.is_file():
+        raise Miss(f"could not break a scan link of chain {SCAN_CHAIN}, exit {status}: {last_line(lines)}")
+    _, flop, logic = broken[-1]
+
+    check = dict(environment, HOLD_BUILD=str(build), HOLD_DB=str(bad_database), HOLD_SPEF=str(spef),
+                 HOLD_REPORT=str(work / "hold_buffers.txt"))
+    status, lines = run(OPENROAD + ["scripts/hold_buffers.tcl"], work / "check.log", timeout, check)
+    failure = [line.replace("\\", "") for line in lines if line.startswith("HOLD BUFFERS FAIL: ")]
+    if status == 0 or not failure:
+        raise Miss(f"no HOLD BUFFERS FAIL line, exit {status}: {last_line(lines)}")
+    if failure[-1] != f"HOLD BUFFERS FAIL: {flop}/SI is fed by {logic}/Y, not a scan flop's QN":
+        raise Miss(f"failed, but not on the link into {flop}: {failure[-1]}")
+    return f"{flop}/SI fed by the logic gate {logic}"
+
+
+def cell_kinds(build, work, environment, timeout):
+    database = build / "final" / "itm.odb"
+    figures = build / "final" / "figures.tcl"
+    need(database, figures)
+
+    # one placed buffer under a name that no step of the flow gives
+    session = work / "stray_cell.tcl"
+    session.write_text(r"""
+source flow/lib/common.tcl
+read_db $::env(SOURCE_DB)
+set block [ord::get_db_block]
+set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] stray_buffer]
+$inst setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
+$inst setPlacementStatus PLACED
+write_db $::env(TARGET_DB)
+puts "STRAY [$inst getName]"
+""")
+    bad_database = work / "itm.odb"
+    status, lines = run(OPENROAD + [str(session)], work / "stray_cell.log", timeout,
+                        dict(environment, SOURCE_DB=str(database), TARGET_DB=str(bad_database)))
+    if status != 0 or "STRAY stray_buffer" not in lines or not bad_database.is_file():
+        raise Miss(f"could not add a stray cell, exit {status}: {last_line(lines)}")
+
+    check = dict(environment, KINDS_DB=str(bad_database), KINDS_FIGURES=str(figures),
+                 KINDS_REPORT=str(work / "cell_kinds.txt"))
+    status, lines = run(OPENROAD + ["scripts/cell_kinds.tcl"], work / "check.log", timeout, check)
+    failure = [line for line in lines if line.startswith("CELL KINDS FAIL: ")]
+    if status == 0 or not failure:
+        raise Miss(f"no CELL KINDS FAIL line, exit {status}: {last_line(lines)}")
+    if failure[-1] != "CELL KINDS FAIL: 1 cells fall in no kind, first {stray_buffer (BUFx2_ASAP7_75t_R)}":
+        raise Miss(f"failed, but not on the stray buffer alone: {failure[-1]}")
+    return "a placed BUFx2 named stray_buffer"
+
+
+def formal_proofs(build, work, environment, timeout):
+    need(REPO / "formal" / "prove.py", REPO / "formal" / "mutate.py")
+    # each k-induction proof on mutated copies of the RTL, one solver at a time beside the scan flush
+    command = [sys.executable, "formal/mutate.py", "--work", str(work / "mutants"), "--jobs", "1"]
+    status, lines = run(command, work / "check.log", timeout, environment)
+    caught = [re.fullmatch(r"(\w+): failed as expected, (\w+) proof DONE \(FAIL, rc=2\), (\w+) at step \d+ .+", line)
+              for line in lines]
+    caught = [match for match in caught if match]
+    summary = [re.fullmatch(r"mutants: (\d+) of (\d+) failed as expected, \d+ s", line) for line in lines]
+    summary = [match for match in summary if match]
+    if status != 0 or not summary:
+        raise Miss(f"a proof passed or did not finish on a mutant, exit {status}: {last_line(lines)}")
+    if int(summary[-1].group(1)) != len(caught) or {match.group(2) for match in caught} != {"latency", "swap"}:
+        raise Miss(f"the failures do not cover both proofs: {summary[-1].group(0)}")
+    return ", ".join(f"{match.group(1)} (fails {match.group(3)})" for match in caught)
+
+
 CHECKS = [
     ("scan_flush", scan_flush, 600),
     ("reset_xcheck", reset_xcheck, 300),
@@ -364,7 +746,17 @@ CHECKS = [
     ("stage_report", stage_report, 300),
     ("clone_report", clone_report, 300),
     ("floorplan_check", floorplan_check, 300),
-    ("views_check", views_check, 120),
+    ("views_check", views_check, 300),
+    ("views_sdc", views_sdc, 300),
+    ("formal_proofs", formal_proofs, 1800),
+    ("clone_final", clone_final, 300),
+    ("flow_paths", flow_paths, 300),
+    ("slack_compare", slack_compare, 120),
+    ("worst_paths", worst_paths, 120),
+    ("clock_tree_report", clock_tree_report, 600),
+    ("hold_buffers", hold_buffers, 900),
+    ("cell_kinds", cell_kinds, 300),
+    ("route_diff", route_diff, 300),
 ]
 
 
