@@ -170,9 +170,9 @@ signoff: $(B)/final/itm.odb $(B)/views/itm.lef
 	@status=0; \
 	$(SIGNOFF) run signoff/itm.toml -j $(CI_CORES) --out build/signoff/itm || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory own-negative || status=1; \
 	$(MAKE) --no-print-directory records || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory own-negative || status=1; \
 	exit $$status
 
 own-checks: $(B)/final/itm.odb $(B)/views/itm.lef

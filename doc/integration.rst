@@ -9,8 +9,8 @@ buffers. It runs on ``clk`` and ``ring_clk`` in two modes, ``func`` and
 
 ``make handoff`` gathers every view of the final layout in ``build/handoff``,
 after the flow has built the final stage and the views. Figures below come
-from the signed-off build of commit 309ec32, through ``make handoff`` on a copy
-of it, which wrote the views again with the current ``flow/views.tcl``. The
+from the build of commit 9e30ac9 and the sign-off run of that build, through
+``make handoff`` on that build, which wrote its views again. The
 script ``scripts/handoff_figures.py`` writes the same tables to ``figures.rst``
 in the folder, and they are refreshed from there when the layout changes.
 
@@ -83,7 +83,8 @@ gate, and with it the arcs of five scan inputs and three scan outputs. The
 views stage therefore reads its own copies of the sequential libraries, with
 the condition of that arc removed. The function models are the same either
 way. In the run above the shift models came out equal to the function models,
-but for differences under 0.1 ps in the clock insertion.
+but for differences under 0.1 ps in the clock insertion and in one hold
+constraint at FF (``ring_in_addr[0]``).
 
 What the models hold and what they leave out:
 
@@ -133,20 +134,20 @@ the run above each pin is the one that sign-off chose at the same corner.
      - ``ring_clk`` register clock pin
      - Mean arrival (ps)
    * - SS
-     - ``g_lane[1].u_lane.u_expander.stage03_expand_rows[2]_reg/CLK``
-     - 354.8
-     - ``u_ring_node.result_age[4]_reg/CLK``
-     - 111.5
+     - ``g_lane[1].u_lane.u_expander.stage03_expand_rows[66]_reg/CLK``
+     - 354.9
+     - ``u_ring_node.result_age[1]_reg/CLK``
+     - 112.0
    * - TT
-     - ``u_window_filter.below_window[1][6]_reg/CLK``
-     - 257.7
-     - ``u_ring_node.ring_out_data[1]_reg/CLK``
-     - 78.9
+     - ``u_window_filter.center_window[7][5]_reg/CLK``
+     - 257.8
+     - ``u_compute_reset_sync.stage1_reg/CLK``
+     - 79.1
    * - FF
-     - ``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[14]_reg/CLK``
+     - ``g_lane[0].u_lane.u_chroma.stage06_chroma_cr[4]_reg/CLK``
      - 203.3
-     - ``u_ring_node.ring_out_data[23]_reg/CLK``
-     - 60.8
+     - ``u_ring_node.capture_data[12]_reg/CLK``
+     - 60.9
 
 Both modes chose the same registers. ``scripts/views_check.py`` reads each
 handed-off file in plain ``sta`` with ``/opt/signoff`` refused, and requires
@@ -219,40 +220,40 @@ clock port.
      - ``ring_clk`` max (ps)
    * - func
      - SS
-     - 236.9
-     - 460.3
-     - 67.7
-     - 86.6
+     - 236.4
+     - 459.8
+     - 67.1
+     - 86.5
    * - func
      - TT
-     - 180.1
-     - 351.4
-     - 50.6
-     - 64.5
+     - 179.6
+     - 350.9
+     - 50.4
+     - 64.4
    * - func
      - FF
-     - 146.8
-     - 292.2
+     - 146.4
+     - 291.8
      - 41.1
-     - 52.5
+     - 52.3
    * - shift
      - SS
-     - 236.9
-     - 460.3
-     - 67.7
-     - 86.6
+     - 236.4
+     - 459.8
+     - 67.1
+     - 86.5
    * - shift
      - TT
-     - 180.1
-     - 351.4
-     - 50.6
-     - 64.5
+     - 179.6
+     - 350.9
+     - 50.4
+     - 64.4
    * - shift
      - FF
-     - 146.8
-     - 292.2
+     - 146.4
+     - 291.8
      - 41.1
-     - 52.5
+     - 52.3
 
 Both resets are asynchronous, active low, and synchronized by the block in
 three stages. Both clocks must run during either reset. The minimum low times
@@ -324,141 +325,141 @@ same figures in the run above.
    * - ``pix_in_*``
      - ``clk`` rise
      - setup
-     - 6.8
-     - -27.4
-     - -36.0
+     - 7.3
+     - -27.2
+     - -36.8
    * - ``pix_in_*``
      - ``clk`` rise
      - hold
-     - 205.9
-     - 165.0
-     - 140.5
+     - 199.7
+     - 157.1
+     - 134.4
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 478.1
-     - 351.0
-     - 281.0
+     - 479.5
+     - 351.6
+     - 281.5
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 430.6
-     - 317.7
-     - 252.1
+     - 431.3
+     - 318.2
+     - 252.5
    * - ``fab_in_*``
      - ``clk`` rise
      - setup
-     - -22.4
-     - 14.9
-     - 40.7
+     - 9.5
+     - 9.8
+     - 35.3
    * - ``fab_in_*``
      - ``clk`` rise
      - hold
-     - 223.8
-     - 169.8
-     - 142.1
+     - 218.0
+     - 161.1
+     - 134.1
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 476.5
-     - 346.5
-     - 273.8
+     - 481.2
+     - 347.7
+     - 273.7
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 431.4
-     - 317.1
-     - 251.1
+     - 431.8
+     - 317.5
+     - 251.3
    * - ``ring_in_*``
      - ``ring_clk`` fall
      - setup
-     - -12.4
-     - -7.9
-     - -8.4
+     - -13.6
+     - -8.9
+     - -9.1
    * - ``ring_in_*``
      - ``ring_clk`` fall
      - hold
-     - 91.3
-     - 67.6
-     - 54.6
+     - 90.9
+     - 67.3
+     - 54.4
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 963.3
-     - 637.7
-     - 457.2
+     - 964.8
+     - 638.7
+     - 458.1
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 831.9
-     - 553.7
-     - 400.1
+     - 832.3
+     - 553.4
+     - 400.7
    * - ``rst_n``
      - ``clk`` rise
      - setup
-     - -265.0
-     - -205.2
-     - -168.8
+     - -264.9
+     - -205.3
+     - -169.0
    * - ``rst_n``
      - ``ring_clk`` rise
      - setup
-     - -4.8
-     - -9.7
-     - -10.4
+     - -4.1
+     - -9.2
+     - -10.1
    * - ``ring_rst_n``
      - ``ring_clk`` rise
      - setup
-     - -21.2
-     - -19.9
-     - -18.1
+     - -21.4
+     - -20.0
+     - -18.2
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - setup
-     - 214.8
-     - 110.4
-     - 56.4
+     - 206.4
+     - 104.8
+     - 52.0
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - hold
-     - 11.0
-     - 35.4
-     - 46.7
+     - 57.3
+     - 66.0
+     - 71.1
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - setup
-     - 522.2
-     - 332.1
-     - 226.2
+     - 490.3
+     - 310.3
+     - 211.2
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - hold
-     - -377.2
-     - -240.3
-     - -164.2
+     - -335.3
+     - -214.7
+     - -147.8
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output max
-     - 528.8
-     - 390.9
-     - 315.5
+     - 523.7
+     - 385.8
+     - 310.9
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output min
-     - 409.6
-     - 299.3
-     - 235.2
+     - 409.0
+     - 298.9
+     - 234.9
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 945.7
-     - 641.0
-     - 469.0
+     - 947.7
+     - 642.2
+     - 470.0
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 935.0
-     - 622.1
-     - 451.7
+     - 936.9
+     - 623.3
+     - 452.6
 
 Scan
 ----
@@ -521,9 +522,9 @@ A shift runs as follows:
 #. The longest chain sets the length of a load or an unload, 1231 periods
    (12.31 us).
 
-``scripts/scan_flush.py`` simulates this on the final netlist. On the run
-above every chain returned the bit true (not inverted) after its length, with
-both resets held high, in 2528 shifts.
+``scripts/scan_flush.py`` simulates this on the final netlist. On the final
+netlist of the build of commit 9e30ac9 every chain returned the bit true (not
+inverted) after its length, with both resets held high, in 2528 shifts.
 
 Supply
 ------
@@ -660,28 +661,28 @@ The worst slack of the paths that start or end at an SRAM pin:
      - Hold (ps)
    * - func
      - SS
-     - 285.2
-     - 198.3
+     - 278.1
+     - 200.9
    * - func
      - TT
-     - 523.5
-     - 79.8
+     - 516.7
+     - 81.1
    * - func
      - FF
-     - 576.1
-     - 13.8
+     - 575.7
+     - 14.5
    * - shift
      - SS
-     - 9015.2
-     - 198.3
+     - 9008.1
+     - 200.9
    * - shift
      - TT
-     - 9253.5
-     - 79.8
+     - 9246.7
+     - 81.1
    * - shift
      - FF
-     - 9306.1
-     - 13.8
+     - 9305.7
+     - 14.5
 
 The hold margin at FF is the smallest, as the SRAM keeps its typical timing
 while the cells around it speed up.

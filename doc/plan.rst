@@ -324,7 +324,38 @@ Floorplan
 The die is a 3:2 rectangle, long side east-west, sized for 54% utilization with
 the SRAMs counted. With the planned 7,000 um2 of standard cells and 8,430 um2 of
 SRAM, 15,430 um2 at 54% gives 28,600 um2, so about 208 x 139 um. The synthesized
-area sets the final figure.
+area sets the final figure. The first synthesis mapped 7,470 um2 of standard
+cells, which gave the die of 215.46 x 143.64 um (30,949 um2, against a limit of
+31,000 um2) at 54.3%. The outline is fixed from there on.
+
+The block places about 80,000 cells at ``LANES = 2``. The first plan gave
+about 50,000, which counted the mapped logic and flops but not what scan,
+the clock tree and hold repair add. Synthesis maps about 60,000 cells (60,255
+on the frozen RTL). Each flop that gains a scan multiplexer becomes ``SDFHx1``,
+whose only output is ``QN``, so an inverter restores the polarity where a
+load needs it. The clock tree with its 177 gates, and the buffers of
+placement and repair, follow. Hold cells are the largest addition, mostly on
+scan links between flops on different clock branches. Two lanes are kept,
+because one lane would give 1 Gpixel/s, under the 1.19 Gpixel/s of 4K120 with
+blanking. The final database of the build of commit ``9e30ac9`` holds these
+placed cells (``make cell-kinds``, ``scripts/cell_kinds.tcl``):
+
+================================  =======  =======  =========
+Kind                              Cells    Share    Area um2
+================================  =======  =======  =========
+flops                               8,336    10.4%    3,043.3
+register clones                       147     0.2%       56.0
+inverters behind QN-only flops      4,129     5.1%      185.7
+clock buffers and gates             1,685     2.1%      366.2
+hold cells                         11,324    14.1%    1,151.8
+port and ``scan_en`` buffers        1,275     1.6%      148.5
+placement and repair buffers        8,965    11.2%      794.8
+logic                              44,529    55.4%    4,754.6
+total                              80,390   100.0%   10,501.1
+================================  =======  =======  =========
+
+Taps (4,214), fill and decap cells and the six SRAMs are not counted. The
+standard cells and the SRAMs fill 64% of the core after routing.
 
 =================  ==============================================================================
 Region             Contents

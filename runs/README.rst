@@ -260,6 +260,27 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 80,382
      - 10,498
      - ``clean_build.rst``
+   * - ECO and trim of ``c6b53ca`` without its run-time Liberty copy, on the
+       route of ``309ec32``, sign-off
+     - final, extracted
+     - +30.0
+     - 0
+     - +6.7 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 80,391
+     - 10,501
+     - ``eco_incremental.rst``
+   * - ECO and trim of ``c6b53ca`` on the route of ``309ec32``, sign-off
+     - final, extracted
+     - +30.0
+     - 0
+     - +9.4 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 80,390
+     - 10,501
+     - ``eco_incremental.rst``, ``timer_agreement.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``
@@ -279,6 +300,7 @@ branch coverage 98.9% with no project exclusion, and 29 of 30 mutants and 19
 of 20 control mutants are caught (the two survivors are listed in the
 verification document). Coverage runs in CI with ``--only
 lock,design,bench,mutants,coverage``. A later change to ``rtl/`` reopens the
-freeze and needs its own whole sign-off run. The trim stage and the clean
-build of ``309ec32`` changed the flow after the ECO stage only, and the RTL
+freeze and needs its own whole sign-off run. The trim stage, the clean
+build of ``309ec32``, and the incremental ECO stage with its single-corner
+timing (``c6b53ca``) changed the flow from the ECO stage on only, and the RTL
 stayed frozen.

@@ -405,6 +405,33 @@ def views_sdc(build, work, environment, timeout):
     return f"the typical func SDC without the late input delay on pix_in_*, {missing[0].group(1)} constraints missing"
 
 
+def handoff_figures(build, work, environment, timeout):
+    handoff = build.parent / "handoff"
+    report = build.parent / "signoff" / "itm" / "report.json"
+    chains = build / "clone" / "scan_chains.txt"
+    need(handoff / "itm.gds", report, chains, build / "views" / "itm_func_ss_figures.txt")
+    # the report of another layout: the final GDS digest changed by one digit
+    text = report.read_text()
+    match = re.search(r'"[^"]*final/itm\.gds":\s*"([0-9a-f]{64})"', text)
+    if not match:
+        raise Miss(f"no final/itm.gds digest in {report}")
+    digest = match.group(1)
+    wrong = ("1" if digest[0] != "1" else "2") + digest[1:]
+    bad_report = work / "report.json"
+    bad_report.write_text(text[:match.start(1)] + wrong + text[match.end(1):])
+
+    command = [sys.executable, "scripts/handoff_figures.py", "--handoff", str(handoff), "--views", str(build / "views"),
+               "--chains", str(chains), "--config", "signoff/itm.toml", "--signoff-report", str(bad_report),
+               "--run", "a bad report", "--output", str(work / "figures.rst")]
+    status, lines = run(command, work / "check.log", timeout, environment)
+    failure = [line for line in lines if line.startswith("HANDOFF FIGURES FAIL: ")]
+    if status == 0 or not failure:
+        raise Miss(f"no HANDOFF FIGURES FAIL line, exit {status}: {last_line(lines)}")
+    if "report of another layout" not in failure[-1]:
+        raise Miss(f"failed, but not on the layout digest: {failure[-1]}")
+    return f"a sign-off report with the GDS digest {wrong[:12]} for {digest[:12]}"
+
+
 def route_diff(build, work, environment, timeout):
     before = build / "route" / "itm.def"
     after = build / "eco" / "itm.def"
@@ -757,6 +784,7 @@ CHECKS = [
     ("hold_buffers", hold_buffers, 900),
     ("cell_kinds", cell_kinds, 300),
     ("route_diff", route_diff, 300),
+    ("handoff_figures", handoff_figures, 300),
 ]
 
 
