@@ -119,13 +119,10 @@ Project checks
 --------------
 
 The project's own scripts cover what sign-off does not measure. Each was seen
-to fail once on a broken copy of the build (``make own-negative``), and each
-passed on the signed-off build: the scan flush, reset check, stage report and
-SLVT share on its final netlist and database, the clone report on its clone
-stage, the floorplan check on its placement and the views check on its
-LEF and Liberty views. The figures are those of the
-clean build of commit ``309ec32``, in which every check ran after one
-``make`` from an empty folder.
+to fail once on a broken copy of the build (``make own-negative``, 18 of 18 in
+416 s), and each passed on the signed-off build of commit ``9e30ac9`` (``make
+own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
+``make prove``).
 
 .. list-table::
    :header-rows: 1
@@ -141,19 +138,52 @@ clean build of commit ``309ec32``, in which every check ran after one
      - 7 control outputs known after each reset
    * - stage report
      - four delay cells ahead of a stage05 register
-     - spread 184.4 ps against 250 ps
+     - spread 183.0 ps against 250 ps
    * - SLVT share
      - two of three cells renamed to SLVT
      - 5.2% against 35%
-   * - clone report
+   * - clone report, clone stage
      - a clone paired with the wrong register
      - 147 clones pass
+   * - clone report, final layout
+     - a clone that is not in the layout
+     - 147 clones of 133 registers timed
    * - floorplan and scan check
      - a ``ring_clk`` flop moved into chain 0
      - pass
    * - timing views and LEF abstract
      - the SS view given as the FF view
-     - 841 ports on every view and the abstract, 856 arcs ordered FF < TT < SS
+     - 841 ports, 856 arcs a mode ordered FF < TT < SS
+   * - handed-off SDC
+     - the typical ``func`` SDC without the late input delay on ``pix_in_*``
+     - six files read without the sign-off helper
+   * - hand-off figures
+     - a sign-off report of another layout
+     - figure tables of the hand-off folder
+   * - untouched routing of the ECO stage
+     - one untouched net in fifty moved by one unit
+     - 138 of 77,158 untouched nets changed (0.18%, limit 0.5%)
+   * - flow path reports
+     - a SPEF without half the nets
+     - every loaded net annotated
+   * - flow against sign-off slack
+     - the flow's slack 5 ps under sign-off's on one path
+     - 40 paths within 0.01 ps
+   * - worst paths
+     - sign-off's worst path left out of the own report
+     - ten paths paired
+   * - clock tree by branch
+     - a SPEF without the ungated trunk's leaves
+     - 8,290 registers, 177 gates, skew 119.0 ps at SS
+   * - hold cells by cause
+     - a scan flop's SI fed by a logic gate
+     - 11,324 hold cells classified
+   * - placed cells by kind
+     - an extra buffer named ``stray_buffer``
+     - 80,390 cells, equal to the flow's count
+   * - k-induction proofs
+     - five mutated copies of the RTL
+     - both proofs and their covers pass
 
 The negative runs depend on names in the current build (chain 3, stage05,
 chain 7, ``pix_out_valid``). If those change, the runner stops with a miss
