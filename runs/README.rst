@@ -281,6 +281,17 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 80,390
      - 10,501
      - ``eco_incremental.rst``, ``timer_agreement.rst``
+   * - Release 1.0, ``d981e86``, one ``make`` from an empty folder and
+       ``--release``
+     - final, extracted
+     - +30.0
+     - 0
+     - +9.4 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 80,390
+     - 10,501
+     - ``release_1.0.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``

@@ -20,11 +20,15 @@ the verification plan and the k-induction proofs are in
 
 ## Status
 
-**SIGNOFF PASS.** The figures below come from the whole sign-off run of the
-workspace build at commit `9e30ac9` (flow of `c6b53ca`), which passed all 29
-checks that apply, `lock` and the outline goal among them, in both modes at
-the SS, TT and FF corners. The run was repeated with `--record` on the same
-layout. The RTL is frozen at `12b0b60`. `signoff/pending` is empty.
+**Release 1.0: commit `d981e86`. SIGNOFF PASS.** One `make` in a fresh clone
+of `d981e86`, from an empty build folder, built every stage to GDS and the
+hand-off folder, and passed the whole sign-off (29 checks, `lock` and the
+outline goal among them, in both modes at the SS, TT and FF corners), the
+project's own checks and their negative runs. `signoff run --release` then
+passed, and the build changed no tracked file (runs/release_1.0.rst). Its
+databases, DEF and netlist are byte-identical to the workspace build of commit
+`9e30ac9` (flow of `c6b53ca`), whose sign-off run, repeated with `--record`, gave the figures
+below. The RTL is frozen at `12b0b60`. `signoff/pending` is empty.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
