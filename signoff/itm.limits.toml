@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned about 50,000 placed cells at LANES = 2; the ceiling is twice that
+# the requirements estimate about 50,000 placed cells; the plan, corrected at RTL freeze, is about 80,000
+# at LANES = 2 (hold and clock cells, QN inverters, repair buffers); the ceiling stays at twice the estimate
 cells = 100000
 
 [limits]
