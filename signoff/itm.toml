@@ -48,3 +48,30 @@ reason = "scan flops are swapped in and chained after placement, so only the pla
 [power]
 sources.VDD = [["M9", 7.48, 21.80], ["M9", 7.48, 71.80], ["M9", 7.48, 121.80], ["M9", 57.48, 21.80], ["M9", 57.48, 71.80], ["M9", 57.48, 121.80], ["M9", 107.48, 21.80], ["M9", 107.48, 71.80], ["M9", 107.48, 121.80], ["M9", 157.48, 21.80], ["M9", 157.48, 71.80], ["M9", 157.48, 121.80], ["M9", 207.48, 21.80], ["M9", 207.48, 71.80], ["M9", 207.48, 121.80]]
 sources.VSS = [["M9", 30.08, 21.80], ["M9", 30.08, 71.80], ["M9", 30.08, 121.80], ["M9", 80.08, 21.80], ["M9", 80.08, 71.80], ["M9", 80.08, 121.80], ["M9", 130.08, 21.80], ["M9", 130.08, 71.80], ["M9", 130.08, 121.80], ["M9", 180.08, 21.80], ["M9", 180.08, 71.80], ["M9", 180.08, 121.80]]
+
+# clock tree, size and power of release 1.1 against release 1.0 (116.3 ps, 354.9 ps, 80,390 cells,
+# 10,501.1 um2, 17.9 mW of standard cells, 46.9 mW in all)
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.060
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.300
+
+[[goal]]
+figure = "placed_cells"
+max = 75000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9900
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.5
+
+[[goal]]
+figure = "power_mw"
+max = 46.91
