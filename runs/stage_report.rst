@@ -103,19 +103,157 @@ it, so the spread is within the 250 ps rule by 67.0 ps:
 Session
 -------
 
-``stage_report.tcl`` loads the SS and FF libraries together
-(``read_libraries`` defines the corners ``ss`` and ``ff``), reads the
-``func`` SDC before the SPEF and then the SPEF for each corner. A register's
-setup slack is then the lesser of the two corners, which is always the SS
-one. The port delays count from the register that ``at_mean_arrival`` picks
-when the SDC is read, here before any parasitics and over both corners. That
-choice moves port paths only, never the register-to-register paths of the
-table, which agree with sign-off's SS-only session to 0.1 ps. It shows in the
-session's overall worst slack, 20.7 ps, against 30.0 ps for the whole block in
-sign-off. The stage report does not name that path. The final stage, which
-loads the block the same way, gives the same 20.7 ps on ``fab_in_valid`` to
+Up to the change in One-corner session below, ``stage_report.tcl`` loaded
+the SS and FF libraries together (``read_libraries`` defines the corners
+``ss`` and ``ff``), read the ``func`` SDC before the SPEF and then the SPEF
+for each corner. A register's setup slack was then the lesser of the two
+corners, which is always the SS one. The port delays count from the
+register that ``at_mean_arrival`` picks when the SDC is read, here before
+any parasitics and over both corners. That choice moves port paths only,
+never the register-to-register paths of the table, which agree with
+sign-off's SS-only session to 0.1 ps. It shows in the session's overall
+worst slack, 20.7 ps, against 30.0 ps for the whole block in sign-off.
+The stage report does not name that path. The final stage, which loads the
+block the same way, gives the same 20.7 ps on ``fab_in_valid`` to
 ``u_fabric_pipe.stage_in_data[157]_reg`` in its path report
 (``final/setup_paths.txt``), where sign-off gives that path 37.2 ps.
+
+One-corner session
+------------------
+
+``stage_report.tcl`` now times an extracted block the way the routed-block
+steps of the flow do. Only the corner named by ``STAGE_CORNER`` (``ss`` by
+default) is defined, the SPEF is read ahead of the ``func`` SDC, and the
+sequential Liberty is read from the run-time copy without the clock gates'
+shift condition, which is written under ``liberty`` in the build folder.
+Without ``STAGE_SPEF`` the placed block is timed as before, with both
+corners on placement or global route estimates. The stage table now names
+the D pin that gives each stage's worst slack.
+
+The old script was run again on ``final/itm.odb`` and ``final/itm.spef`` of
+the release 1.0 build of commit ``d981e86`` and printed the same 20.7 ps in
+its header line. That figure is the ``func`` port path from ``fab_in_valid``
+to ``u_fabric_pipe.stage_in_data[157]_reg/D`` at SS (the FF corner of the same
+session was at 140.7 ps). With the SDC read before the SPEF,
+``at_mean_arrival`` ranked the clock arrivals without wire parasitics and
+chose ``u_window_filter.stage01_filter_center[0][16]_reg`` as the reference
+register of the ``clk`` port budgets. Its extracted SS latency is 397.2 ps,
+16.6 ps later than that of
+``g_lane[1].u_lane.u_expander.stage03_expand_rows[66]_reg``, which
+sign-off's SS session chooses. The 550 ps input budget of the fabric bus
+therefore started 16.6 ps late, and the path lost as much slack:
+
+.. code-block:: text
+
+   397.2496 ^ u_window_filter.stage01_filter_center[0][16]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   947.2496 ^ input external delay
+   ...
+    20.6616   slack (MET)
+
+Scratch sessions on the same build separated the causes. The order of the
+SPEF and the SDC accounts for the whole 20.7 ps. Both corners loaded with
+the SPEF read first move the reference to another register and the port path
+by 0.4 ps, without changing the worst slack. The clock gates'
+shift condition made no difference in ``func``, since an SS-only session on
+the kit's own Liberty gave the same figures as the run-time copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - ``clk`` reference register
+     - ``fab_in_valid`` path (ps)
+     - Worst setup (ps)
+   * - SS and FF, SDC first (old)
+     - ``u_window_filter.stage01_filter_center[0][16]_reg``
+     - 20.66
+     - 20.66
+   * - SS alone, SDC first
+     - ``u_window_filter.stage01_filter_center[0][16]_reg``
+     - 20.66
+     - 20.66
+   * - SS and FF, SPEF first
+     - ``g_lane[1].u_lane.u_expander.stage03_expand_rows[63]_reg``
+     - 36.86
+     - 30.03
+   * - SS alone, SPEF first (new)
+     - ``g_lane[1].u_lane.u_expander.stage03_expand_rows[66]_reg``
+     - 37.24
+     - 30.03
+   * - Sign-off, ``func`` SS
+     - ``g_lane[1].u_lane.u_expander.stage03_expand_rows[66]_reg``
+     - 37.24
+     - 30.03
+
+The new script gives a worst setup slack of 30.0 ps in its header line, on
+``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][10]_reg/D``, the same
+endpoint and figure as sign-off's 30.0 ps at SS. Each stage's pin and figure
+were compared with a one-off command against the slack list of sign-off's
+``func`` SS session (``timing/func/SS/sta.tsv``) of the same build. In all ten
+stages the pin is the one with the least slack of that stage in the list,
+the endpoint count is the same, and the figure agrees to the 0.1 ps that the
+script prints. The table gives the release 1.0 figures at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst D pin
+     - Script (ps)
+     - Sign-off (ps)
+   * - ``stage01``
+     - ``u_window_filter.stage01_filter_pair[0][8]_reg/D``
+     - 49.5
+     - 49.52
+   * - ``stage02``
+     - ``u_window_filter.stage02_filter_average[0][3]_reg/D``
+     - 41.6
+     - 41.57
+   * - ``stage03``
+     - ``g_lane[0].u_lane.u_expander.stage03_expand_rows[6]_reg/D``
+     - 58.7
+     - 58.66
+   * - ``stage04``
+     - ``g_lane[0].u_lane.u_expander.stage04_expand_luma[10]_reg/D``
+     - 94.9
+     - 94.91
+   * - ``stage05``
+     - ``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[10]_reg/D``
+     - 30.9
+     - 30.94
+   * - ``stage06``
+     - ``g_lane[1].u_lane.u_chroma.stage06_chroma_cr[9]_reg/D``
+     - 213.0
+     - 213.04
+   * - ``stage07``
+     - ``g_lane[1].u_lane.u_gain.stage07_gain_rows[21]_reg/D``
+     - 31.0
+     - 31.01
+   * - ``stage08``
+     - ``g_lane[0].u_lane.u_gain.stage08_gain_luma[1]_reg_clone1/D``
+     - 56.6
+     - 56.64
+   * - ``stage09``
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][10]_reg/D``
+     - 30.0
+     - 30.03
+   * - ``stage10``
+     - ``g_lane[0].u_lane.u_matrix.stage10_matrix_result[0][1]_reg/D``
+     - 83.4
+     - 83.39
+
+The spread stays at 183.0 ps with ``stage09`` the tightest, as before. With
+``STAGE_CORNER=ff`` the script gave a worst setup slack of 150.2 ps and a
+spread of 167.8 ps, and the same comparison against sign-off's ``func`` FF
+list found all ten stages equal. On ``place/itm.odb`` of the same build,
+without ``STAGE_SPEF``, the report equals the old script's apart from the new
+pin column (worst setup slack -6.6 ps, spread 239.3 ps, pass). The bad-input
+case of the own negative runs still fails on that database, with four delay
+cells ahead of ``g_lane[1].u_lane.u_chroma.stage05_chroma_cb_rows[5]_reg/D``:
+
+.. code-block:: text
+
+   STAGES FAIL: stage06 carries 658.7 ps more slack than stage05
 
 Not checked
 -----------
@@ -123,3 +261,8 @@ Not checked
 Hold, the FF corner and the ``shift`` mode were not taken stage by stage.
 The sign-off column was taken from sign-off's slack list with a one-off
 command, and no script of the project makes it.
+
+The one-corner session was run directly on the release 1.0 build, not
+through ``make records`` or ``make own-checks``, and the negative case was
+run on its own rather than in the full set of negative runs. Hold and the
+``shift`` mode were not taken stage by stage on that build either.
