@@ -375,9 +375,13 @@ fabric bus         pins at x from about 155 to 200 um on the south and north edg
 =================  ==============================================================================
 
 Signals route on M1 to M7. The power mesh is on M8 and M9 with followpins on
-M1 and M2 and straps down to the SRAM M4 stripes. Feed points are bumps on M9 at
-a 50 um pitch for each rail. The static drop must stay within 3% for each rail,
-with 2 mW for each SRAM.
+M1 and M2 and straps down to the SRAM M4 stripes. The VDD strap at x = 17.7 um
+overlaps the ends of the west SRAM's VDD stripes by only 0.040 um, less than the
+0.046 um that a V4 cut with its M4 end enclosure needs, so pdngen builds no via
+there (PDN-0110). Those stripes are still fed by three other straps like the
+stripes of every SRAM, and no row lies under that strap in the SRAM band.
+Feed points are bumps on M9 at a 50 um pitch for each rail. The static drop
+must stay within 3% for each rail, with 2 mW for each SRAM.
 
 Timing budgets
 --------------
