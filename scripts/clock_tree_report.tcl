@@ -13,7 +13,9 @@ proc fail {message} {
 }
 
 if {![dict exists $corner_tags $corner]} { fail "unknown corner '$corner', not one of [dict keys $corner_tags]" }
-foreach path [list $database $spef] {
+# parasitics "placement" times a stage before routing on the flow's own wire estimates
+set estimated [expr {$spef eq "placement"}]
+foreach path [expr {$estimated ? [list $database] : [list $database $spef]}] {
     if {![file exists $path]} { fail "no $path" }
 }
 
@@ -24,7 +26,13 @@ if {[catch {
     set ::clock_tree_built 1
     read_sdc $func_sdc
     set_propagated_clock [all_clocks]
-    read_spef $spef
+    if {$estimated} {
+        set_parasitics_model
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    } else {
+        read_spef $spef
+    }
 } message]} { fail "can't time $database: $message" }
 
 # Latencies are taken without the SDC's derates, which is midway between early and late.
@@ -79,7 +87,8 @@ if {$reached != $srams} { fail "$reached of $srams SRAM clock pins are on the tr
 if {![dict size $gates]} { fail "no clock gate on the tree of $clock_name" }
 
 # every driver of the tree must have extracted parasitics
-sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set text ""
+if {!$estimated} { sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated } }
 set unannotated {}
 foreach line [split $text \n] { dict set unannotated [string trim $line] 1 }
 set missing [lmap driver $drivers {expr {[dict exists $unannotated [verilog_name $driver]] ? $driver : [continue]}}]

@@ -104,3 +104,9 @@ proc attach_sram_clocks {detached} {
         puts [format "clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [[lindex $best 1] getName] [to_um [lindex $best 0]]]
     }
 }
+
+# the clk port drives one strong buffer at the pin, so that its own driver sees a short wire
+set clock_port_cell BUFx12_ASAP7_75t_L
+
+# SRAM clock pins arrive this much before the registers' mean at SS (estimates on the typical-only model)
+set sram_clock_offset -60.0
