@@ -26,8 +26,9 @@ SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/itm/setup
 FLOORPLAN_INPUTS := $(B)/synth/itm.v flow/floorplan.tcl flow/itm/floorplan.tcl flow/itm/pins.tcl $(COMMON)
 PLACE_INPUTS := $(B)/floorplan/itm.odb flow/place.tcl flow/lib/scan.tcl flow/itm/pins.tcl $(COMMON)
 CLONE_INPUTS := $(B)/place/itm.odb flow/clone.tcl $(COMMON)
-CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/itm/clock.tcl $(COMMON) $(MODES)
-ROUTE_INPUTS := $(B)/cts/itm.odb flow/route.tcl $(COMMON) $(MODES)
+CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/cts_hold.tcl flow/itm/clock.tcl flow/lib/clock_balance.tcl \
+	flow/lib/scan.tcl flow/lib/scan_leaf.tcl flow/lib/corner.tcl $(COMMON) $(MODES)
+ROUTE_INPUTS := $(B)/cts/itm.odb flow/route.tcl flow/route_hold.tcl flow/lib/corner.tcl $(COMMON) $(MODES)
 ECO_INPUTS := $(B)/route/itm.odb flow/eco.tcl flow/eco_hold.tcl flow/extract.tcl flow/lib/eco.tcl flow/lib/corner.tcl \
 	flow/itm/clock.tcl $(COMMON) $(MODES)
 TRIM_INPUTS := $(B)/eco/itm.odb flow/lib/trim.tcl flow/trim_hold.tcl flow/trim_setup.tcl flow/trim_apply.tcl \
@@ -91,11 +92,12 @@ $(B)/clone/itm.odb: $(B)/clone/inputs.sha256
 	$(call run_stage,$(OPENROAD) flow/clone.tcl,clone)
 	$(OPENROAD) scripts/clone_report.tcl 2>&1 | tee $(B)/clone/clone_report.log
 
+# tree, scan regrouping and setup at SS, then hold at FF, each corner in a session of its own
 $(B)/cts/itm.odb: $(B)/cts/inputs.sha256
-	$(call run_stage,$(OPENROAD) flow/cts.tcl,cts)
+	$(call run_stage,{ $(OPENROAD) flow/cts.tcl && $(OPENROAD) flow/cts_hold.tcl; },cts)
 
 $(B)/route/itm.odb: $(B)/route/inputs.sha256
-	$(call run_stage,$(OPENROAD) flow/route.tcl,route)
+	$(call run_stage,{ $(OPENROAD) flow/route.tcl && $(OPENROAD) flow/route_hold.tcl; },route)
 
 # setup half at SS and hold half at FF, each routing only the nets it touched, each on the extraction
 # of the routing before it
@@ -176,7 +178,7 @@ signoff: $(B)/final/itm.odb $(B)/views/itm.lef
 	exit $$status
 
 own-checks: $(B)/final/itm.odb $(B)/views/itm.lef
-	python3 scripts/scan_flush.py $(B)/final/itm.v $(B)/clone/scan_chains.txt --work $(B)/sim/scan 2>&1 | tee $(B)/final/scan_flush.log
+	python3 scripts/scan_flush.py $(B)/final/itm.v $(B)/cts/scan_chains.txt --work $(B)/sim/scan 2>&1 | tee $(B)/final/scan_flush.log
 	python3 scripts/reset_xcheck.py $(B)/final/itm.v --work $(B)/sim/reset 2>&1 | tee $(B)/final/reset_xcheck.log
 	STAGE_DB=$(B)/final/itm.odb STAGE_SPEF=$(B)/final/itm.spef $(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(B)/final/stage_report.log
 	python3 scripts/slvt_share.py $(B)/final/itm.v | tee $(B)/final/slvt_share.txt

@@ -464,10 +464,13 @@ same figures in the run above.
 Scan
 ----
 
-The block has eight scan chains, stitched by location after placement. Chains
-0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops, so no chain
-mixes the clocks. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The
-order of each chain is listed in ``build/itm/clone/scan_chains.txt``.
+The block has eight scan chains. Chains 0 to 6 hold the ``clk`` flops and chain
+7 the ``ring_clk`` flops, so no chain mixes the clocks. They are stitched by
+location after placement, and the ``clk`` chains are stitched again by clock
+leaf once the tree is built, so that most links join two flops of one leaf.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The order of each
+chain, with the flops that hold their bit inverted, is listed in
+``itm_scan_chains.txt`` of the hand-off folder.
 
 .. list-table::
    :header-rows: 1

@@ -424,14 +424,33 @@ wires and the shortest stays within 250 ps of it.
 Clock tree
 ----------
 
-``clk`` enters on the south edge near the die's center and feeds a balanced
-trunk. The lane valids, the table swap and the shadow words have their own clock
-gates. Every port register (pixel input and output, both fabric stages) sits on
-an ungated leaf and holds its data with an enable mux, because port registers
-must arrive within 5% of the period (50 ps) of the mean clock arrival at every
-corner. The SRAM clock pins join the
-register tree after the tree is built. The ``ring_clk`` tree is local to the west
-edge.
+``clk`` enters on the south edge near the die's center. A buffer at the pin
+drives the wire to the tree's root, so the pin's own driver sees a short load.
+The lane valids, the table swap and the shadow words have their own clock
+gates, 177 in all. Every port register (pixel input and output, both fabric
+stages) sits on an ungated leaf and holds its data with an enable mux, because
+port registers must arrive within 5% of the period (50 ps) of the mean clock
+arrival at every corner. The ``ring_clk`` tree is local to the west edge.
+
+The tree builder makes a register tree for the ungated trunk and one below each
+clock gate, and a tree of its own that feeds the gates. It pads early branches
+with whole delay buffers from its own delay model, which leaves the branch
+means up to 120 ps apart. The branches are then measured on propagated clocks
+at SS and brought to the ungated trunk's mean in a few passes. A late branch
+loses the builder's delay buffer above it when every branch below that buffer
+is late, and an early branch gets a delay cell at its gate's input. The
+register tree itself is not touched. The run record of the clock tree balance
+gives the attempts and their figures.
+
+The SRAM clock pins have no clock arrival of their own in the SRAM model. They
+are fed from the register tree through a buffer each, aimed 60 ps before the
+registers' mean at SS (about 35 ps at FF). Each SRAM input needs 50 ps of hold
+and 50 ps of setup, and a register launches into it with about 20 ps of
+clock-to-output at FF, so a pin on time with the registers needs about 40 ps of
+hold delay on every input. The offset takes most of that, at a cost of 60 ps of
+the 800 ps or more of setup that the address and data paths have into the SRAM,
+and it gives the same 60 ps to the read paths, which start 218 ps after the
+SRAM's clock. These figures rest on the typical-only SRAM model.
 
 Scan
 ----
@@ -439,7 +458,12 @@ Scan
 ``SCAN_CHAINS = 8``. Chains 0 to 6 hold the ``clk`` flops and chain 7 holds the
 ``ring_clk`` flops, so no chain mixes the clocks. Chains are stitched by
 location after placement, and no chain ends on a synchronizer's first stage.
-``scan_in`` enters on the west edge and ``scan_out`` leaves on the east edge.
+Once the clock tree is built, the ``clk`` chains are stitched again by clock
+leaf. Each keeps its flops, takes its falling-edge flops first, and visits the
+leaves in a serpentine over their centers, with clones and synchronizer stages
+kept together, so that most links join two flops of one leaf and need no hold
+cell. ``scan_in`` enters on the west edge and ``scan_out`` leaves on the east
+edge.
 
 Hold on the chain links and the scan ports is repaired in ``shift`` after the
 clock tree, with the ring links carrying the 300 ps ``ring_clk`` hold
@@ -458,6 +482,14 @@ nearest the mean clock arrival, and it picks that register from the arrivals
 at the time it is read. Read ahead of the parasitics, or with both corners
 loaded, it picks another register than sign-off's session for that corner, and
 the port paths then read up to 7 ps apart.
+
+The clock tree and route stages repair one corner at a time too, on their
+estimates. Setup is repaired in a session that loads SS, which writes the
+setup slack of every net. Hold is repaired in a session that loads FF alone,
+where nets with less than 60 ps of setup slack at SS take no hold cell, since
+SS is not there to see what a hold cell costs. On the estimates of these
+stages most nets lie under that guard, so they repair little and the ``eco``
+stage repairs the rest on extracted parasitics.
 
 The last violations are mended on the routed block by the ``eco`` stage in
 two halves. The setup half loads SS and takes these steps in order:
@@ -485,6 +517,10 @@ The hold half loads FF and repairs hold in ``func`` to a margin of 15 ps,
 then in ``shift`` to 10 ps, and then adds the scan input delay above. SS is
 not loaded there, so a net whose setup slack at SS is under 40 ps (in either
 mode, from the extraction of the setup half) is held and takes no hold buffer.
+A scan link whose SI pin still misses hold after each mode's repair gets a
+delay cell right at that pin. The resizer leaves those links alone when the
+launching flop's output net is held, yet a cell at the SI pin lies on the scan
+path only and adds one small load to that net.
 
 Each half starts from the extraction of the routing before it, times the nets
 that its edits change on placement estimates, legalizes only new and resized

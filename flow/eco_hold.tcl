@@ -70,14 +70,45 @@ dict for {name slack} [read_slack_table $dir/setup_net_slack.tsv] {
 }
 puts "eco: [llength $guarded] nets under $setup_guard ps of setup at SS are held"
 
+# Scan links whose SI pin still misses hold get a delay cell right at that pin. The resizer leaves
+# them alone when the launching flop's output net is held for its functional setup, yet a cell at
+# the SI pin sits on the scan path alone and adds one small load to that net.
+proc repair_scan_links {margin rounds} {
+    set added 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set short {}
+        foreach pin [get_pins -hierarchical */SI] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack ne "INF" && $slack < $margin} { lappend short $pin }
+        }
+        if {![llength $short]} break
+        foreach pin $short {
+            set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$flop getLocation] x y
+            insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin -location [list [to_um $x] [to_um $y]] \
+                -buffer_name scan_hold
+            incr added
+        }
+    }
+    puts [format "eco: %d delay cells on scan links, worst hold %.1f ps" $added [worst_slack -min]]
+}
+
+proc set_guard {nets value} {
+    foreach net $nets { $net setDoNotTouch $value }
+}
+
 # func, then the shift mode's scan ports and chain links
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 5
 puts [format "eco hold after: %.1f ps at FF" [worst_slack -min]]
+set_guard $guarded 0
+repair_scan_links 15 4
+set_guard $guarded 1
 repair_shift_hold 10
+set_guard $guarded 0
+repair_scan_links 10 4
 delay_scan_inputs 130
 set_dont_use $dont_use
-foreach net $guarded { $net setDoNotTouch 0 }
 
 legalise_changed $before
 route_touched $before {} $dir hold

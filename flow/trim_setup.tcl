@@ -14,6 +14,49 @@ set setup_before [worst_slack -max]
 set setup_floor [expr {min($setup_before, $setup_target)}]
 puts [format "trim setup before: %.1f ps at SS after %d hold swaps" $setup_before [llength $swaps]]
 
+# Power: a flavour slower on logic cells whose paths and nets kept 60 ps of setup at SS in both modes
+# at the ECO stage's extraction, in batches. A slower cell's output slew still reaches the critical
+# paths that share its loads, so each batch may cost up to 10 ps of worst setup in all, which the
+# setup rounds below take back; a batch past that is undone and the next is half as large.
+set power_guard 60.0
+set setup_table [read_slack_table $build/eco/itm_inst_slack.tsv]
+set net_table [read_slack_table $build/eco/itm_net_slack.tsv]
+set candidates {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [is_clock_cell $inst] || [is_register $inst]} continue
+    if {[table_slack $setup_table [$inst getName]] < $power_guard} continue
+    set near 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [table_slack $net_table [$net getName]] < $power_guard} { set near 1 }
+    }
+    if {$near} continue
+    set master [neighbour_master $inst 1]
+    if {$master eq ""} continue
+    lappend candidates [list [get_cells [verilog_name [$inst getName]]] $inst $master]
+}
+set power_floor [expr {$setup_before - 10.0}]
+set power_swaps 0
+set batch 4000
+while {[llength $candidates] && $batch >= 250} {
+    set chunk [lrange $candidates 0 [expr {$batch - 1}]]
+    set undo {}
+    foreach item $chunk {
+        lassign $item cell inst master
+        lappend undo [list $cell [swap $cell $inst $master]]
+    }
+    if {[worst_slack -max] < $power_floor} {
+        foreach item [lreverse $undo] { unswap {*}$item }
+        set batch [expr {$batch / 2}]
+        continue
+    }
+    incr power_swaps [llength $chunk]
+    set candidates [lrange $candidates $batch end]
+}
+puts [format "trim power: %d swaps a flavour slower of %d candidates, %.1f ps at SS" $power_swaps \
+    [expr {$power_swaps + [llength $candidates]}] [worst_slack -max]]
+set setup_floor [expr {min([worst_slack -max], $setup_target)}]
+
 # setup: one flavour faster on the longest paths, where hold at FF has room; registers keep their
 # flavour, so the clock pins' load and the scan links stay as they are
 for {set round 1} {$round <= 20} {incr round} {

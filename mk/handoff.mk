@@ -4,7 +4,7 @@ HANDOFF_RUN ?= the build in $(B) at commit $(shell git describe --always --dirty
 SIGNOFF_REPORT ?= build/signoff/itm/report.json
 HANDOFF_FILES := itm.gds itm.lef itm.v itm_pg.v itm.spef \
 	$(foreach mode,func shift,$(foreach corner,ss tt ff,itm_$(mode)_$(corner).lib itm_$(mode)_$(corner).sdc)) \
-	views_check.txt figures.rst
+	itm_scan_chains.txt views_check.txt figures.rst
 
 .PHONY: handoff
 
@@ -12,6 +12,7 @@ handoff: $(B)/final/itm.odb $(B)/views/itm.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(B)/final/itm.gds $(B)/final/itm.v $(B)/final/itm.spef $(B)/views/itm.lef $(B)/views/itm_pg.v $(HANDOFF)/
+	cp $(B)/cts/scan_chains.txt $(HANDOFF)/itm_scan_chains.txt
 	for corner in ss tt ff; do \
 		cp $(B)/views/itm_$$corner.lib $(HANDOFF)/itm_func_$$corner.lib; \
 		cp $(B)/views/itm_shift_$$corner.lib $(B)/views/itm_func_$$corner.sdc $(B)/views/itm_shift_$$corner.sdc $(HANDOFF)/; \
@@ -21,7 +22,7 @@ handoff: $(B)/final/itm.odb $(B)/views/itm.lef
 		--func-source constraints/itm_func.sdc --func-sdc $(foreach corner,ss tt ff,$(HANDOFF)/itm_func_$(corner).sdc) \
 		--shift-source constraints/itm_shift.sdc --shift-sdc $(foreach corner,ss tt ff,$(HANDOFF)/itm_shift_$(corner).sdc) \
 		| tee $(HANDOFF)/views_check.txt
-	python3 scripts/handoff_figures.py --handoff $(HANDOFF) --views $(B)/views --chains $(B)/clone/scan_chains.txt \
+	python3 scripts/handoff_figures.py --handoff $(HANDOFF) --views $(B)/views --chains $(B)/cts/scan_chains.txt \
 		--config signoff/itm.toml --signoff-report $(SIGNOFF_REPORT) --run "$(HANDOFF_RUN)" --output $(HANDOFF)/figures.rst
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > manifest.sha256
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in manifest.sha256"

@@ -345,7 +345,7 @@ def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="the hand-off folder")
     parser.add_argument("--views", required=True, help="the views stage's folder, for its per-session figures")
-    parser.add_argument("--chains", required=True, help="scan chain listing of the clone stage")
+    parser.add_argument("--chains", required=True, help="scan chain listing of the clock tree stage")
     parser.add_argument("--config", required=True, help="sign-off configuration with the power sources")
     parser.add_argument("--signoff-report", required=True, help="sign-off report.json of the same layout")
     parser.add_argument("--run", required=True, help="the run that made the layout, as the tables name it")

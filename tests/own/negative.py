@@ -408,7 +408,7 @@ def views_sdc(build, work, environment, timeout):
 def handoff_figures(build, work, environment, timeout):
     handoff = build.parent / "handoff"
     report = build.parent / "signoff" / "itm" / "report.json"
-    chains = build / "clone" / "scan_chains.txt"
+    chains = build / "cts" / "scan_chains.txt"
     need(handoff / "itm.gds", report, chains, build / "views" / "itm_func_ss_figures.txt")
     # the report of another layout: the final GDS digest changed by one digit
     text = report.read_text()
@@ -653,7 +653,7 @@ def clock_tree_report(build, work, environment, timeout):
 def hold_buffers(build, work, environment, timeout):
     database = build / "final" / "itm.odb"
     spef = build / "final" / "itm.spef"
-    chain_file = build / "clone" / "scan_chains.txt"
+    chain_file = build / "cts" / "scan_chains.txt"
     need(database, spef, chain_file)
     _, chains = read_chains(chain_file)
     members = chains.get(SCAN_CHAIN)

@@ -1,0 +1,125 @@
+Scan links and hold repair of release 1.1
+=========================================
+
+Release 1.0 carried 11,324 hold cells, 7,453 of them on scan links, most
+between flops on different clock branches (runs/clock_tree.rst). Release 1.1
+stitches the ``clk`` chains again by clock leaf once the tree is built, and
+repairs hold at the clock tree and route stages in sessions that load FF alone,
+with setup repaired before them in sessions that load SS alone. The figures
+below come from the stage logs of the build of release 1.1 and of the trials
+named, all on the clone database of release 1.0.
+
+Scan links by clock leaf
+------------------------
+
+The clock tree stage restitches the seven ``clk`` chains right after the
+balance of the tree, as tried in runs/clock_tree.rst: 6,208 links changed and
+2 cells were left without loads and removed. The scan flush passes on the final
+netlist with the new chain list, which the hand-off folder carries as
+``itm_scan_chains.txt``.
+
+Hold at the clock tree stage
+----------------------------
+
+The hold session loads FF alone and holds every net with less than 60 ps of
+setup at SS, from the table that the setup session writes, because a hold cell
+costs far more at SS than at FF (``HB4xp67_ASAP7_75t_R`` takes about 38 ps at FF
+and 140 ps at SS on a scan link). The route stage that follows repairs setup at
+SS again. The first run kept release 1.0's 20 ps margin in
+``shift``. With the run-time Liberty copy every gated register is timed in
+``shift`` at this stage, where the kit's own Liberty had left them untimed, so
+6,834 links reported less than 20 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 6834 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 6375 hold buffers.
+
+The margin there is now 5 ps, the ``func`` one, and the ECO stage repairs both
+modes again at FF on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - ``func`` hold cells
+     - ``shift`` hold cells
+     - Worst hold at FF after (ps)
+   * - ``shift`` margin 20 ps
+     - 3,283
+     - 6,375
+     - -12.7
+   * - ``shift`` margin 5 ps (kept)
+     - 3,283
+     - 14
+     - -12.7
+
+The -12.7 ps that stays lies on nets under the setup guard. On the estimates of
+the clock tree and route stages most nets are under it (31,238 at the clock
+tree stage and 32,326 at global route), so the route stage's hold session adds
+few cells and the worst hold at FF stays at -19.2 ps into detailed routing.
+
+Hold at the ECO stage
+---------------------
+
+The ECO stage's hold half found the rest at FF on the extraction of its setup
+half. In a first build, where the route stage also ran the resizer's power
+recovery (runs/power_recovery.rst), its worst setup after extraction was
+-17.3 ps, 16,906 nets lay under the 40 ps guard, and the resizer left -19.9 ps:
+
+.. code-block:: text
+
+   eco hold before: -19.9 ps at FF
+   eco: 16906 nets under 40.0 ps of setup at SS are held
+   [INFO RSZ-0032] Inserted 36 hold buffers.
+   eco hold after: -19.9 ps at FF
+
+Every one of the 14 paths still short ended at an SI pin, behind a flop whose
+output net was held for its functional setup. The hold half now puts a delay
+cell right at each SI pin that still misses hold after each mode's repair. On
+the build of release 1.1:
+
+.. code-block:: text
+
+   eco hold before: -9.9 ps at FF
+   eco: 14054 nets under 40.0 ps of setup at SS are held
+   eco hold after: -9.2 ps at FF
+   eco: 40 delay cells on scan links, worst hold 15.0 ps
+   eco hold: 2695 cells added, 5364 nets touched
+
+The 15 ps margin of the hold half was kept. The timer-agreement record pairs
+the flow's paths with sign-off's within 0.01 ps, which would allow less, but
+the margin also covers the change from placement estimates to routed wires on
+the touched nets, and that was not measured here.
+
+Hold cells by stage
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0
+     - Release 1.1
+   * - place (``ring_clk`` chain)
+     - 1,513
+     - 1,513
+   * - cts
+     - 6,765
+     - 3,297
+   * - route
+     - 922
+     - 309
+   * - eco
+     - 2,124
+     - 2,695
+   * - total
+     - 11,324
+     - 7,814
+
+The 6,000 of the release 1.1 goal is not reached. The ``ring_clk`` chain keeps
+its 8 cells a link for the 300 ps hold uncertainty of that clock:
+``HB4xp67_ASAP7_75t_R`` is already the slowest hold cell of the flavours that
+the flow loads, and the kit's SRAM flavour, about 24% slower at FF, would add a
+fourth flavour to every stage's libraries, views and hand-off. The breakdown by
+cause is in runs/clock_tree.rst.
