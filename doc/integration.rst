@@ -9,10 +9,10 @@ buffers. It runs on ``clk`` and ``ring_clk`` in two modes, ``func`` and
 
 ``make handoff`` gathers every view of the final layout in ``build/handoff``,
 after the flow has built the final stage and the views. Figures below come
-from the build of commit 9e30ac9 and the sign-off run of that build, through
-``make handoff`` on that build, which wrote its views again. The
-script ``scripts/handoff_figures.py`` writes the same tables to ``figures.rst``
-in the folder, and they are refreshed from there when the layout changes.
+from the build of commit c5ff4b2 and the sign-off run of that build, through
+``make handoff`` on that build. The script ``scripts/handoff_figures.py``
+writes the same tables to ``figures.rst`` in the folder, and they are
+refreshed from there when the layout changes.
 
 Hand-off folder
 ---------------
@@ -44,6 +44,9 @@ Hand-off folder
        ``itm_shift_ss.sdc``, ``itm_shift_tt.sdc``, ``itm_shift_ff.sdc``
      - constraints of each mode for each corner, with the reference registers
        written out
+   * - ``itm_scan_chains.txt``
+     - the order of each scan chain from ``scan_in`` to ``scan_out``, with
+       the flops that hold their bit inverted
    * - ``views_check.txt``
      - the report of ``scripts/views_check.py`` on the files of the folder
    * - ``figures.rst``
@@ -57,11 +60,11 @@ is extracted once in the final stage and read at SS, TT and FF alike.
 
 ``make handoff`` copies the files, runs ``scripts/views_check.py`` on the
 copies and stops if the check fails. The figures are then taken from the
-folder, the views stage's session reports, the scan chain listing, the power
-section of ``signoff/itm.toml`` and the sign-off report. The script refuses a
-sign-off report whose GDS digest differs from the folder's. ``HANDOFF``,
-``HANDOFF_RUN`` and ``SIGNOFF_REPORT`` set the folder, the run named in the
-tables and the report.
+folder, the views stage's session reports, the clock tree stage's chain
+listing, the power section of ``signoff/itm.toml`` and the sign-off report.
+The script refuses a sign-off report whose GDS digest differs from the
+folder's. ``HANDOFF``, ``HANDOFF_RUN`` and ``SIGNOFF_REPORT`` set the folder,
+the run named in the tables and the report.
 
 Timing models
 -------------
@@ -83,8 +86,7 @@ gate, and with it the arcs of five scan inputs and three scan outputs. The
 views stage therefore reads its own copies of the sequential libraries, with
 the condition of that arc removed. The function models are the same either
 way. In the run above the shift models came out equal to the function models,
-but for differences under 0.1 ps in the clock insertion and in one hold
-constraint at FF (``ring_in_addr[0]``).
+but for differences under 0.01 ps in the insertion delay of ``clk``.
 
 What the models hold and what they leave out:
 
@@ -134,20 +136,20 @@ the run above each pin is the one that sign-off chose at the same corner.
      - ``ring_clk`` register clock pin
      - Mean arrival (ps)
    * - SS
-     - ``g_lane[1].u_lane.u_expander.stage03_expand_rows[66]_reg/CLK``
-     - 354.9
-     - ``u_ring_node.result_age[1]_reg/CLK``
-     - 112.0
+     - ``u_fabric_pipe.stage_out_data[285]_reg/CLK``
+     - 361.8
+     - ``u_ring_node.result_data[17]_reg/CLK``
+     - 105.3
    * - TT
-     - ``u_window_filter.center_window[7][5]_reg/CLK``
-     - 257.8
-     - ``u_compute_reset_sync.stage1_reg/CLK``
-     - 79.1
+     - ``u_table_bank.matrix[71]_reg_clone1/CLK``
+     - 268.1
+     - ``u_ring_node.result_data[22]_reg/CLK``
+     - 74.6
    * - FF
-     - ``g_lane[0].u_lane.u_chroma.stage06_chroma_cr[4]_reg/CLK``
-     - 203.3
-     - ``u_ring_node.capture_data[12]_reg/CLK``
-     - 60.9
+     - ``g_lane[1].u_lane.u_chroma.stage06_chroma_cr[6]_reg/CLK``
+     - 214.5
+     - ``u_ring_node.result_data[22]_reg/CLK``
+     - 58.0
 
 Both modes chose the same registers. ``scripts/views_check.py`` reads each
 handed-off file in plain ``sta`` with ``/opt/signoff`` refused, and requires
@@ -220,40 +222,40 @@ clock port.
      - ``ring_clk`` max (ps)
    * - func
      - SS
-     - 236.4
-     - 459.8
-     - 67.1
-     - 86.5
+     - 287.7
+     - 429.6
+     - 66.4
+     - 87.0
    * - func
      - TT
-     - 179.6
-     - 350.9
-     - 50.4
-     - 64.4
+     - 229.7
+     - 311.6
+     - 49.2
+     - 64.8
    * - func
      - FF
-     - 146.4
-     - 291.8
-     - 41.1
-     - 52.3
+     - 192.1
+     - 263.7
+     - 39.8
+     - 52.9
    * - shift
      - SS
-     - 236.4
-     - 459.8
-     - 67.1
-     - 86.5
+     - 287.7
+     - 429.6
+     - 66.4
+     - 87.0
    * - shift
      - TT
-     - 179.6
-     - 350.9
-     - 50.4
-     - 64.4
+     - 229.7
+     - 311.6
+     - 49.2
+     - 64.8
    * - shift
      - FF
-     - 146.4
-     - 291.8
-     - 41.1
-     - 52.3
+     - 192.1
+     - 263.7
+     - 39.8
+     - 52.9
 
 Both resets are asynchronous, active low, and synchronized by the block in
 three stages. Both clocks must run during either reset. The minimum low times
@@ -325,141 +327,141 @@ same figures in the run above.
    * - ``pix_in_*``
      - ``clk`` rise
      - setup
-     - 7.3
-     - -27.2
-     - -36.8
+     - 77.9
+     - 24.6
+     - 3.6
    * - ``pix_in_*``
      - ``clk`` rise
      - hold
-     - 199.7
-     - 157.1
-     - 134.4
+     - 231.1
+     - 181.9
+     - 154.7
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 479.5
-     - 351.6
-     - 281.5
+     - 554.6
+     - 399.1
+     - 311.4
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 431.3
-     - 318.2
-     - 252.5
+     - 473.0
+     - 347.0
+     - 274.4
    * - ``fab_in_*``
      - ``clk`` rise
      - setup
-     - 9.5
-     - 9.8
-     - 35.3
+     - -45.1
+     - -26.1
+     - -1.3
    * - ``fab_in_*``
      - ``clk`` rise
      - hold
-     - 218.0
-     - 161.1
-     - 134.1
+     - 248.5
+     - 186.3
+     - 155.8
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 481.2
-     - 347.7
-     - 273.7
+     - 528.5
+     - 381.5
+     - 298.4
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 431.8
-     - 317.5
-     - 251.3
+     - 472.4
+     - 345.6
+     - 272.7
    * - ``ring_in_*``
      - ``ring_clk`` fall
      - setup
-     - -13.6
-     - -8.9
-     - -9.1
+     - -1.4
+     - -1.3
+     - -4.3
    * - ``ring_in_*``
      - ``ring_clk`` fall
      - hold
-     - 90.9
-     - 67.3
-     - 54.4
+     - 85.7
+     - 65.5
+     - 54.1
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 964.8
-     - 638.7
-     - 458.1
+     - 982.5
+     - 648.4
+     - 465.5
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 832.3
-     - 553.4
-     - 400.7
+     - 816.4
+     - 545.8
+     - 395.3
    * - ``rst_n``
      - ``clk`` rise
      - setup
-     - -264.9
-     - -205.3
-     - -169.0
+     - -291.2
+     - -225.6
+     - -185.7
    * - ``rst_n``
      - ``ring_clk`` rise
      - setup
-     - -4.1
-     - -9.2
-     - -10.1
+     - 2.4
+     - -5.8
+     - -8.3
    * - ``ring_rst_n``
      - ``ring_clk`` rise
      - setup
-     - -21.4
-     - -20.0
-     - -18.2
+     - -12.4
+     - -15.1
+     - -15.1
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - setup
-     - 206.4
-     - 104.8
-     - 52.0
+     - 145.8
+     - 57.2
+     - 16.4
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - hold
-     - 57.3
-     - 66.0
-     - 71.1
+     - 123.4
+     - 112.0
+     - 107.6
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - setup
-     - 490.3
-     - 310.3
-     - 211.2
+     - 484.5
+     - 307.4
+     - 208.9
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - hold
-     - -335.3
-     - -214.7
-     - -147.8
+     - -331.1
+     - -212.2
+     - -145.4
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output max
-     - 523.7
-     - 385.8
-     - 310.9
+     - 580.0
+     - 422.1
+     - 337.2
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output min
-     - 409.0
-     - 298.9
-     - 234.9
+     - 494.6
+     - 359.6
+     - 279.1
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 947.7
-     - 642.2
-     - 470.0
+     - 888.1
+     - 592.8
+     - 433.6
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 936.9
-     - 623.3
-     - 452.6
+     - 865.3
+     - 590.3
+     - 430.5
 
 Scan
 ----
@@ -526,8 +528,9 @@ A shift runs as follows:
    (12.31 us).
 
 ``scripts/scan_flush.py`` simulates this on the final netlist. On the final
-netlist of the build of commit 9e30ac9 every chain returned the bit true (not
-inverted) after its length, with both resets held high, in 2528 shifts.
+netlist of the build of commit c5ff4b2, with the chain list of its clock tree
+stage, every chain returned the bit true (not inverted) after its length, with
+both resets held high, in 2528 shifts.
 
 Supply
 ------
@@ -627,15 +630,15 @@ sessions (SRAM paths).
    * - SRAMs (six)
      - 28.96
    * - clock tree
-     - 4.07
+     - 4.19
    * - registers
      - 4.25
    * - logic
-     - 9.63
+     - 9.49
    * - total
-     - 46.91
+     - 46.90
    * - leakage, within the total
-     - 0.86
+     - 0.85
 
 .. list-table::
    :header-rows: 1
@@ -649,8 +652,8 @@ sessions (SRAM paths).
      - 17.7
      - (70.767, 123.12)
    * - ``VSS``
-     - 2.40
-     - 16.8
+     - 2.35
+     - 16.4
      - (70.767, 123.39)
 
 The worst slack of the paths that start or end at an SRAM pin:
@@ -664,28 +667,28 @@ The worst slack of the paths that start or end at an SRAM pin:
      - Hold (ps)
    * - func
      - SS
-     - 278.1
-     - 200.9
+     - 386.7
+     - 80.8
    * - func
      - TT
-     - 516.7
-     - 81.1
+     - 597.4
+     - 67.5
    * - func
      - FF
-     - 575.7
-     - 14.5
+     - 636.1
+     - 18.0
    * - shift
      - SS
-     - 9008.1
-     - 200.9
+     - 9116.7
+     - 80.8
    * - shift
      - TT
-     - 9246.7
-     - 81.1
+     - 9327.4
+     - 67.5
    * - shift
      - FF
-     - 9305.7
-     - 14.5
+     - 9366.1
+     - 18.0
 
 The hold margin at FF is the smallest, as the SRAM keeps its typical timing
 while the cells around it speed up.

@@ -335,27 +335,27 @@ on the frozen RTL). Each flop that gains a scan multiplexer becomes ``SDFHx1``,
 whose only output is ``QN``, so an inverter restores the polarity where a
 load needs it. The clock tree with its 177 gates, and the buffers of
 placement and repair, follow. Hold cells are the largest addition, mostly on
-scan links between flops on different clock branches. Two lanes are kept,
+scan links and on the ``ring_clk`` chain. Two lanes are kept,
 because one lane would give 1 Gpixel/s, under the 1.19 Gpixel/s of 4K120 with
-blanking. The final database of the build of commit ``9e30ac9`` holds these
-placed cells (``make cell-kinds``, ``scripts/cell_kinds.tcl``):
+blanking. The final database of the build of commit ``c5ff4b2`` (release 1.1)
+holds these placed cells (``make cell-kinds``, ``scripts/cell_kinds.tcl``):
 
 ================================  =======  =======  =========
 Kind                              Cells    Share    Area um2
 ================================  =======  =======  =========
-flops                               8,336    10.4%    3,043.3
-register clones                       147     0.2%       56.0
-inverters behind QN-only flops      4,129     5.1%      185.7
-clock buffers and gates             1,685     2.1%      366.2
-hold cells                         11,324    14.1%    1,151.8
-port and ``scan_en`` buffers        1,275     1.6%      148.5
-placement and repair buffers        8,965    11.2%      794.8
-logic                              44,529    55.4%    4,754.6
-total                              80,390   100.0%   10,501.1
+flops                               8,336    10.8%    3,043.1
+register clones                       147     0.2%       56.1
+inverters behind QN-only flops      4,129     5.4%      185.8
+clock buffers and gates             1,759     2.3%      371.8
+hold cells                          7,814    10.2%      797.4
+port and ``scan_en`` buffers        1,277     1.7%      149.2
+placement and repair buffers        8,973    11.7%      795.9
+logic                              44,529    57.9%    4,754.1
+total                              76,964   100.0%   10,153.3
 ================================  =======  =======  =========
 
 Taps (4,214), fill and decap cells and the six SRAMs are not counted. The
-standard cells and the SRAMs fill 64% of the core after routing.
+standard cells and the SRAMs fill 63% of the core after routing.
 
 =================  ==============================================================================
 Region             Contents
@@ -444,13 +444,17 @@ gives the attempts and their figures.
 
 The SRAM clock pins have no clock arrival of their own in the SRAM model. They
 are fed from the register tree through a buffer each, aimed 60 ps before the
-registers' mean at SS (about 35 ps at FF). Each SRAM input needs 50 ps of hold
-and 50 ps of setup, and a register launches into it with about 20 ps of
-clock-to-output at FF, so a pin on time with the registers needs about 40 ps of
-hold delay on every input. The offset takes most of that, at a cost of 60 ps of
-the 800 ps or more of setup that the address and data paths have into the SRAM,
-and it gives the same 60 ps to the read paths, which start 218 ps after the
-SRAM's clock. These figures rest on the typical-only SRAM model.
+registers' mean at SS. Each SRAM input needs 50 ps of hold and 50 ps of setup,
+and a register launches into it with about 20 ps of clock-to-output at FF, so a
+pin on time with the registers needs about 40 ps of hold delay on every input.
+An early pin takes some of that, at the cost of setup that the address and data
+paths have to spare (800 ps or more into the SRAM), and it gives the same time
+to the read paths, which start 218 ps after the SRAM's clock. Each feeder takes
+a whole tap of the register tree, and the pins sit at the far corners of the
+SRAMs, so on the build of commit ``c5ff4b2`` the pins arrive 44 ps before the
+ungated trunk's mean on average at SS, but 7 ps after it at FF, where hold is
+timed. The hold repair then covers the rest. These figures rest on the
+typical-only SRAM model.
 
 Scan
 ----

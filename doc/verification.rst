@@ -119,10 +119,11 @@ Project checks
 --------------
 
 The project's own scripts cover what sign-off does not measure. Each was seen
-to fail once on a broken copy of the build (``make own-negative``, 18 of 18 in
-416 s), and each passed on the signed-off build of commit ``9e30ac9`` (``make
+to fail once on a broken copy of the build (``make own-negative``, 18 of 18),
+and each passed on the build of commit ``c5ff4b2`` (release 1.1; ``make
 own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
-``make prove``).
+``make prove``). The clock tree report's bad input was seen to fail again on
+that build, after its estimate mode had first let it pass.
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +139,10 @@ own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
      - 7 control outputs known after each reset
    * - stage report
      - four delay cells ahead of a stage05 register
-     - spread 183.0 ps against 250 ps
+     - spread 173.2 ps against 250 ps
    * - SLVT share
      - two of three cells renamed to SLVT
-     - 5.2% against 35%
+     - 3.7% against 35%
    * - clone report, clone stage
      - a clone paired with the wrong register
      - 147 clones pass
@@ -162,7 +163,7 @@ own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
      - figure tables of the hand-off folder
    * - untouched routing of the ECO stage
      - one untouched net in fifty moved by one unit
-     - 138 of 77,158 untouched nets changed (0.18%, limit 0.5%)
+     - 102 of 72,581 untouched nets changed (0.14%, limit 0.5%)
    * - flow path reports
      - a SPEF without half the nets
      - every loaded net annotated
@@ -174,13 +175,13 @@ own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
      - ten paths paired
    * - clock tree by branch
      - a SPEF without the ungated trunk's leaves
-     - 8,290 registers, 177 gates, skew 119.0 ps at SS
+     - 8,290 registers, 177 gates, skew 56.9 ps at SS
    * - hold cells by cause
      - a scan flop's SI fed by a logic gate
-     - 11,324 hold cells classified
+     - 7,814 hold cells classified
    * - placed cells by kind
      - an extra buffer named ``stray_buffer``
-     - 80,390 cells, equal to the flow's count
+     - 76,964 cells, equal to the flow's count
    * - k-induction proofs
      - five mutated copies of the RTL
      - both proofs and their covers pass

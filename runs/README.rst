@@ -292,6 +292,47 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 80,390
      - 10,501
      - ``release_1.0.rst``
+   * - Clock tree of ``a2b7963`` with a ``shift`` hold margin of 20 ps, on
+       the clone of release 1.0
+     - cts, placement estimate
+     - +0.1
+     - 0
+     - -12.7 (FF, held nets)
+     -
+     -
+     - 84,431 with taps
+     -
+     - ``hold_repair.rst``
+   * - Clock tree of ``a2b7963``, on the clone of release 1.0
+     - cts, placement estimate
+     - +0.1
+     - 0
+     - -12.7 (FF, held nets)
+     -
+     -
+     - 78,070 with taps
+     -
+     - ``clock_tree_balance.rst``, ``hold_repair.rst``
+   * - Route with the resizer's power recovery, ECO and trim
+     - final, flow timer
+     - +30.0 (func), +12.0 (shift)
+     - 0
+     - -19.9 (func, FF)
+     - 0
+     - 0
+     -
+     -
+     - ``power_recovery.rst``
+   * - Release 1.1 candidate ``c5ff4b2``, sign-off with ``--record``
+     - final, extracted
+     - +30.0
+     - 0
+     - +14.9 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 76,964
+     - 10,153
+     - ``hold_repair.rst``, ``power_recovery.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``

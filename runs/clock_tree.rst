@@ -2,16 +2,43 @@ Clock tree, hold cells and cell kinds
 =====================================
 
 The ``clk`` tree of the block drives 8,290 register clock pins, 177 clock
-gates (``ICGx1``) and the clock pins of the six line-buffer SRAMs. The clock
-tree stage detaches the SRAM clock pins, builds the tree with sink clustering
-and hangs each SRAM clock pin on the nearest register leaf of its clock. It
-then repairs setup, hold in ``func`` and hold in ``shift``. Sign-off of the
-build of commit ``9e30ac9`` gives 116.3 ps of clock skew and a mean clock
-arrival of 354.9 ps at SS, and the flow adds 11,324 hold cells. The figures
-below come from that build and its sign-off run, through the three report
-scripts below, except those of the scan regrouping, which was tried on the
-``309ec32`` build. The clock tree and route stages of the two builds are the
-same databases, as the flow changed only from the ECO stage on.
+gates (``ICGx1``) and the clock pins of the six line-buffer SRAMs. In release
+1.0 the clock tree stage detached the SRAM clock pins, built the tree with sink
+clustering and hung each SRAM clock pin on the nearest register leaf of its
+clock. Release 1.1 keeps the builder's tree and balances it on propagated
+clocks at SS. A ``BUFx12_ASAP7_75t_L`` at the ``clk`` pin drives the root,
+each clock-gate branch is brought to the mean of the ungated trunk, and each
+SRAM clock pin is fed through a ``BUFx8_ASAP7_75t_L`` of its own from the
+register tree, aimed 60 ps ahead of the registers' mean (Clock tree balance of
+release 1.1). The stage then restitches the ``clk`` scan chains by clock leaf,
+and hold is repaired at FF in sessions of their own at the clock tree and
+route stages (Scan links and hold repair of release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Release 1.0
+     - Release 1.1
+   * - clock skew at SS (ps)
+     - 116.3
+     - 58.1
+   * - mean clock arrival at SS (ps)
+     - 354.9
+     - 361.8
+   * - clock pin slew at TT (ps)
+     - 57.1
+     - 52.6
+   * - placed cells
+     - 80,390
+     - 76,964
+
+Release 1.0 figures come from the build of commit ``d981e86``, whose layout is
+that of the build of commit ``9e30ac9``, and release 1.1 figures from the
+build of commit ``c5ff4b2``, each with its own sign-off run. The tables below
+come from the three report scripts on the final database of each build and
+the resizer counts from its stage logs, except the figures of the scan
+regrouping trial, which ran on the ``309ec32`` build.
 
 Reports
 -------
@@ -39,14 +66,16 @@ after the flow and writes their output to its ``reports/`` folder:
 The clock report walks the tree from the ``clk`` port through buffers and
 clock gates and times the final database with its SPEF, one corner a session.
 Latencies are those of the active edge with the SDC's derates taken off, which
-is midway between early and late. Levels count buffers. On this build the
-session reads a little above sign-off, with a mean of 361.8 ps and a skew of
-119.0 ps at SS, and 206.7 ps and 66.3 ps at FF.
+is midway between early and late. Levels count buffers. On both builds the
+session reads the mean about 7 ps above sign-off at SS and the skew within
+3 ps of it. With ``CLOCK_SPEF=placement`` it times a stage before routing on
+the flow's own wire estimates.
 
 The hold report compares instance names across the stage databases (place,
 clone, cts, route, eco, trim, final). The flow names its hold cells
 ``hold<n>`` (``repair_timing -hold`` at the cts, route and eco stages),
-``scan_hold<n>`` (delay cells on the ring chain at the place stage) and
+``scan_hold<n>`` (delay cells on the ring chain at the place stage, and in
+release 1.1 at the SI pins still short at the eco stage) and
 ``scan_delay<n>`` (``delay_scan_inputs`` at the eco stage). A cell is counted
 as port when it lies between a data input and its first register, as scan
 when its output reaches an SI pin through buffers and inverters, and as
@@ -60,77 +89,172 @@ Clock tree of clk
    :header-rows: 1
 
    * - Clock pins
-     - Pins
+     - Release
      - Levels
      - SS min / mean / max (ps)
      - SS skew (ps)
-     - FF mean (ps)
+     - FF min / mean / max (ps)
      - FF skew (ps)
-   * - all registers
-     - 8,290
+   * - all registers (8,290)
+     - 1.0
      - 6-11
      - 294.8 / 361.8 / 413.7
      - 119.0
-     - 206.7
+     - 169.2 / 206.7 / 235.5
      - 66.3
-   * - ungated trunk registers
-     - 1,233
+   * - all registers (8,290)
+     - 1.1
+     - 9-12
+     - 348.8 / 369.4 / 405.6
+     - 56.9
+     - 203.7 / 218.2 / 241.4
+     - 37.6
+   * - ungated trunk registers (1,233)
+     - 1.0
      - 11
      - 367.4 / 378.9 / 396.6
      - 29.3
-     - 219.9
+     - 210.7 / 219.9 / 235.5
      - 24.8
-   * - registers behind a clock gate
-     - 7,057
+   * - ungated trunk registers (1,233)
+     - 1.1
+     - 12
+     - 358.2 / 370.4 / 388.5
+     - 30.2
+     - 214.7 / 223.8 / 240.4
+     - 25.7
+   * - registers behind a clock gate (7,057)
+     - 1.0
      - 6-10
      - 294.8 / 358.8 / 413.7
      - 119.0
-     - 204.3
+     - 169.2 / 204.3 / 235.4
      - 66.2
-   * - clock gate inputs
-     - 177
+   * - registers behind a clock gate (7,057)
+     - 1.1
+     - 9-12
+     - 348.8 / 369.3 / 405.6
+     - 56.9
+     - 203.7 / 217.2 / 241.4
+     - 37.6
+   * - clock gate inputs (177)
+     - 1.0
      - 4-8
      - 184.2 / 282.8 / 326.4
      - 142.1
-     - 163.0
+     - 104.1 / 163.0 / 186.6
      - 82.5
-   * - SRAM clock pins (estimate)
-     - 6
+   * - clock gate inputs (177)
+     - 1.1
+     - 6-10
+     - 201.2 / 280.0 / 296.2
+     - 95.0
+     - 120.0 / 169.3 / 182.2
+     - 62.1
+   * - SRAM clock pins (6, estimate)
+     - 1.0
      - 11
      - 426.7 / 444.7 / 473.2
      - 46.4
-     - 278.1
+     - 262.9 / 278.1 / 304.2
      - 41.3
+   * - SRAM clock pins (6, estimate)
+     - 1.1
+     - 7-8
+     - 301.7 / 326.6 / 364.5
+     - 62.8
+     - 204.0 / 230.7 / 264.2
+     - 60.2
 
-Inside each branch the skew is small. Of the 177 gated branches and the
-ungated trunk, one reaches 47.8 ps at SS (``u_window_filter.u_stage02_gate``,
-13 registers, 8 of them one level deeper behind two buffers outside the tree's
-own nets) and none of the others passes 29.3 ps. The skew lies between
-branches, and it is set where the clock reaches the gates. The gate inputs
-span 184.2 to 326.4 ps at SS, and the branch means span 323.1 to 412.7 ps. The
-124 shadow bank gates drive alike branches of 12 to 28 registers through two
-buffers, yet their branch means still span 328.5 to 412.7 ps. A few lines of
-the SS report:
+Inside each branch the skew stays small. Of the 177 gated branches and the
+ungated trunk, one reaches 47.8 ps at SS in release 1.0 and 55.3 ps in release
+1.1 (``u_window_filter.u_stage02_gate``, 13 registers, 8 of them one level
+deeper behind two buffers outside the tree's own nets), and none of the others
+passes 30.2 ps in either release. In release 1.0 the skew lay between
+branches, set where the clock reaches the gates. The branch means spanned
+323.1 to 412.7 ps at SS, and the 124 shadow bank gates, which drive alike
+branches of 12 to 28 registers through two buffers, had branch means from
+328.5 to 412.7 ps. After the balance the branch means span 351.7 to 385.5 ps,
+those of the shadow bank gates 366.9 to 385.2 ps, and each gated branch lies
+within -18.7 and +15.1 ps of the ungated trunk's mean (-55.8 and +33.8 ps in
+release 1.0). The ``u_stage02_gate`` branch now holds the latest register of
+the block, and the other 8,277 registers span 39.7 ps at SS in the report's
+list of clock pins. The offset below is a family's mean less the ungated
+trunk's, and the gate input is the mean over the family's gates:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   family                                       gates   pins  above  below  gate in      min     mean      max     skew   offset
-   g_lane[*].u_lane.u_matrix.u_product_gate.u_icg     2    426      4      3    198.3    326.4    335.2    344.3     17.9    -43.7
-   u_table_bank.u_chroma_gate.u_icg                 1    768      4      4    184.2    342.9    351.6    360.8     17.8    -27.3
-   u_shadow_bank.g_chroma[*].u_gate.u_icg          64    768    6-8      2    295.9    328.0    383.6    413.7     85.7     +4.7
-   u_shadow_bank.g_gain[*].u_gate.u_icg            32    384      7      2    300.5    351.4    386.2    394.2     42.8     +7.3
-   u_shadow_bank.g_offset[*].u_gate.u_icg           3     39      8      2    306.7    390.4    393.1    394.3      3.9    +14.2
+   * - Gate family at SS
+     - Gates
+     - Pins
+     - Gate input mean, 1.0 / 1.1 (ps)
+     - Offset, 1.0 / 1.1 (ps)
+     - Skew, 1.0 / 1.1 (ps)
+   * - ``g_lane[*].u_lane.u_matrix.u_product_gate``
+     - 2
+     - 426
+     - 198.3 / 233.3
+     - -43.7 / -1.4
+     - 17.9 / 18.3
+   * - ``u_table_bank.u_chroma_gate``
+     - 1
+     - 768
+     - 184.2 / 201.2
+     - -27.3 / +1.8
+     - 17.8 / 20.5
+   * - ``u_window_filter.u_stage02_gate``
+     - 1
+     - 13
+     - 191.8 / 252.0
+     - -55.8 / +11.9
+     - 47.8 / 55.3
+   * - ``u_luma_linebuf.g_below_delayed.u_below_gate``
+     - 1
+     - 48
+     - 277.4 / 261.3
+     - -9.4 / -18.4
+     - 4.5 / 3.7
+   * - ``u_shadow_bank.g_chroma[*].u_gate``
+     - 64
+     - 768
+     - 295.9 / 284.5
+     - +4.7 / +2.3
+     - 85.7 / 19.1
+   * - ``u_shadow_bank.g_gain[*].u_gate``
+     - 32
+     - 384
+     - 300.5 / 291.1
+     - +7.3 / +6.5
+     - 42.8 / 14.7
+   * - ``u_shadow_bank.g_offset[*].u_gate``
+     - 3
+     - 39
+     - 306.7 / 294.6
+     - +14.2 / +10.7
+     - 3.9 / 4.0
 
-The tree builder takes the 177 gates as macro sinks of ``clk``, clusters them
-in groups of up to 4 within 168 um, and builds a separate tree under each gate.
-It then balances latency with whole buffers (``inserted 51 delay buffers`` in
-the stage log). Four of them sit in series at the root of the ungated trunk,
-whose 11 levels are these four, the root buffer of the register tree and its
-6 levels. That padding, about 115 ps at SS in a trace of one trunk register
-on the ``309ec32`` build, sets the insertion of the whole block. The SRAM
-clock pins, hung on register leaves after the tree is built, arrive 48 to
-94 ps after the trunk mean at SS and 58 ps after it on average at FF. These
-figures rest on the typical-only SRAM model.
+In both releases the tree builder takes the 177 gates as macro sinks of
+``clk``, clusters them in groups of up to 4 within 168 um, and builds a
+separate tree under each gate. It then balances latency with whole buffers
+(``inserted 51 delay buffers`` in the stage log). Four of them sit in series
+at the root of the ungated trunk, whose 11 levels in release 1.0 are these
+four, the root buffer of the register tree and its 6 levels. That padding,
+about 115 ps at SS in a trace of one trunk register on the ``309ec32`` build,
+sets the insertion of the whole block. Release 1.1 keeps it, with the buffer
+at the pin as a twelfth level. The balance took out 2 of the builder's delay
+buffers over late branches and put 69 delay cells at the inputs of early
+gates, so the early branches now meet the trunk instead of arriving up to
+56 ps before it.
+
+In release 1.0 the SRAM clock pins, hung on register leaves after the tree
+was built, arrived 48 to 94 ps after the trunk mean at SS and 58 ps after it
+on average at FF. In release 1.1 they arrive 5.9 to 68.7 ps before the trunk
+mean at SS, 43.8 ps before it on average, but between 19.7 ps before and
+40.4 ps after it at FF, 6.9 ps after it on average. Their paths pass 7 or 8
+buffers against the registers' 9 to 12 and speed up less from SS to FF (the
+mean falls by a factor of 1.42 against 1.69), so the lead aimed at SS is gone
+at FF. These figures rest on the typical-only SRAM model.
 
 Hold cells
 ----------
@@ -139,132 +263,316 @@ Hold cells
    :header-rows: 1
 
    * - Cause
+     - Release
      - place
      - cts
      - route
      - eco
      - Total
    * - port
+     - 1.0
      - 0
      - 66
      - 0
      - 105
      - 171
+   * - port
+     - 1.1
+     - 0
+     - 72
+     - 0
+     - 61
+     - 133
    * - scan
+     - 1.0
      - 1,513
      - 3,141
      - 858
      - 1,941
      - 7,453
+   * - scan
+     - 1.1
+     - 1,513
+     - 528
+     - 187
+     - 2,437
+     - 4,665
    * - functional
+     - 1.0
      - 0
      - 3,558
      - 64
      - 78
      - 3,700
+   * - functional
+     - 1.1
+     - 0
+     - 2,697
+     - 122
+     - 197
+     - 3,016
    * - total
+     - 1.0
      - 1,513
      - 6,765
      - 922
      - 2,124
      - 11,324
+   * - total
+     - 1.1
+     - 1,513
+     - 3,297
+     - 309
+     - 2,695
+     - 7,814
 
-No stage after the first removes a hold cell, and trim and final add none. The
-eco stage's 2,124 are 2,106 ``hold`` cells and 18 ``scan_delay`` cells. They
-now come from a hold repair that reads the FF corner alone, with the SPEF of
-the ECO stage's setup half read ahead of the SDC, and that leaves alone the
-10,518 nets with less than 40 ps of setup slack at SS. The resizer's own
-summary line gives 136 hold buffers for the ``func`` pass at the cts stage and
-458 at the route stage, while the databases gain 6,027 and 922 cells from
-those passes. At the eco stage the summary lines give 184 and 7 for the
-``func`` and ``shift`` passes, and the stage adds 2,124 cells.
+No stage after the first removes a hold cell, and trim and final add none, in
+either release. Release 1.0 repaired hold at the cts and route stages in
+sessions with both corners loaded, where the resizer's own summary lines gave
+136 and 458 hold buffers for the ``func`` passes while the databases gained
+6,027 and 922 cells. Release 1.1 repairs hold there in sessions that load FF
+alone and leave alone every net with less than 60 ps of setup at SS, and the
+summary lines (3,283 and 14 at the cts stage for ``func`` and ``shift``, 309
+at the route stage) equal the cells added. The eco stage reads FF alone in
+both releases and leaves alone the nets with less than 40 ps of setup at SS
+(10,518 in release 1.0, 14,054 in release 1.1). Its summary lines give 184
+and 7 in release 1.0 and 4 and 3 in release 1.1 for the ``func`` and
+``shift`` passes, against 2,124 and 2,695 cells added. The 2,695 of release
+1.1 are 2,639 ``hold`` cells, 40 ``scan_hold`` cells at SI pins still short
+after the resizer and 16 ``scan_delay`` cells (2,106 ``hold`` and 18
+``scan_delay`` in release 1.0).
 
-The scan cells sit on 8,483 chain links. Links of the ``ring_clk`` chain carry
-8 cells each, for the 300 ps hold uncertainty of that clock. On ``clk`` the
-count follows the place of the two flops on the tree:
+The scan cells sit on 8,483 chain links in both releases. Links of the
+``ring_clk`` chain carry about 8 cells each, for the 300 ps hold uncertainty
+of that clock. On ``clk`` the count follows the place of the two flops on the
+tree. The offset is capture less launch latency at FF, and an offset row
+counts the links within 20 ps under its bound. The rows leave out the
+``clk`` links across branches below -20 ps (9 in release 1.1, 773 in release
+1.0) and, in release 1.0, 14 below 60 ps. Release 1.1 against release 1.0:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   clock     relation      offset        links with hold   cells  per link
-   clk       same leaf     all            2208       870     870      0.39
-   clk       same branch   all            1895      1241    1241      0.65
-   clk       other branch  below 0        1326      1119    1207      0.91
-   clk       other branch  below 20       1330      1309    1429      1.07
-   clk       other branch  below 40        737       736    1114      1.51
-   clk       other branch  all            4180      3209    3809      0.91
-   ring_clk  same leaf     all             117       117     936      8.00
+   * - Clock
+     - Relation
+     - Offset (ps)
+     - Links
+     - With hold
+     - Cells
+     - Per link
+     - Links in 1.0
+     - Cells in 1.0
+   * - ``clk``
+     - same leaf
+     - all
+     - 6,539
+     - 2,002
+     - 2,002
+     - 0.31
+     - 2,208
+     - 870
+   * - ``clk``
+     - same branch
+     - all
+     - 663
+     - 217
+     - 217
+     - 0.33
+     - 1,895
+     - 1,241
+   * - ``clk``
+     - other branch
+     - below 0
+     - 518
+     - 388
+     - 391
+     - 0.75
+     - 1,326
+     - 1,207
+   * - ``clk``
+     - other branch
+     - below 20
+     - 543
+     - 492
+     - 501
+     - 0.92
+     - 1,330
+     - 1,429
+   * - ``clk``
+     - other branch
+     - below 40
+     - 11
+     - 11
+     - 19
+     - 1.73
+     - 737
+     - 1,114
+   * - ``clk``
+     - other branch
+     - all
+     - 1,081
+     - 899
+     - 919
+     - 0.85
+     - 4,180
+     - 3,809
+   * - ``clk``
+     - scan input
+     - all
+     - 7
+     - 7
+     - 24
+     - 3.43
+     - 7
+     - 24
+   * - ``ring_clk``
+     - same leaf
+     - all
+     - 117
+     - 117
+     - 934
+     - 7.98
+     - 117
+     - 936
+   * - ``ring_clk``
+     - same branch
+     - all
+     - 75
+     - 74
+     - 593
+     - 7.91
+     - 75
+     - 597
+   * - ``ring_clk``
+     - scan input
+     - all
+     - 1
+     - 1
+     - 4
+     - 4.00
+     - 1
+     - 4
 
-The chains are stitched by location at the place stage, before the tree
-exists, so half of the ``clk`` links join flops of two branches, and these
-links carry 3,809 of the 5,920 scan cells on ``clk`` links.
+Release 1.0 stitched the chains by location at the place stage, before the
+tree existed, so half of the ``clk`` links joined flops of two branches, and
+these links carried 3,809 of the 5,920 scan cells on ``clk`` links. Release
+1.1 restitches the ``clk`` chains by clock leaf after the tree, so 6,539 of
+the 8,283 ``clk`` links join flops of one leaf, and the ``clk`` links carry
+3,138 cells.
 
-Of the functional cells, 2,378 are on paths into SRAM inputs, where the SRAM
-model asks for 50 ps of hold on top of a clock offset of 60 ps or more at FF
-(1,604 cells) or 20 to 60 ps (774 cells). 762 are on ``ring_clk`` paths, 307
-on paths to output ports and 249 on paths between ``clk`` registers.
+Of the functional cells, 1,428 are on paths into SRAM inputs in release 1.1
+(2,378 in release 1.0), where the SRAM model asks for 50 ps of hold on top of
+the clock offset at FF. In release 1.0, 1,604 of them sat behind an offset of
+60 ps or more and 774 behind 20 to 60 ps. In release 1.1 none sits behind
+60 ps or more, 953 sit behind 20 to 60 ps and 475 behind less. 762 are on
+``ring_clk`` paths in both releases, 301 on paths to output ports (307 in
+release 1.0) and 521 on paths between ``clk`` registers (249).
 
 Placed cells by kind
 --------------------
 
-The kinds add up to the 80,390 placed cells that the final stage reports,
-which leave out tap, fill and decap cells and the SRAMs.
+The kinds add up to the placed cells that the final stage reports, which
+leave out tap, fill and decap cells and the SRAMs.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
-     - Cells
-     - Area (um2)
+     - 1.0 cells
+     - 1.0 area (um2)
+     - 1.1 cells
+     - 1.1 area (um2)
    * - flops
      - 8,336
      - 3,043.3
+     - 8,336
+     - 3,043.1
    * - register clones
      - 147
      - 56.0
+     - 147
+     - 56.1
    * - inverters behind QN-only flops
      - 4,129
      - 185.7
+     - 4,129
+     - 185.8
    * - clock buffers and gates
      - 1,685
      - 366.2
+     - 1,759
+     - 371.8
    * - hold buffers
      - 11,324
      - 1,151.8
+     - 7,814
+     - 797.4
    * - port and scan_en buffers
      - 1,275
      - 148.5
+     - 1,277
+     - 149.2
    * - placement and repair buffers
      - 8,965
      - 794.8
+     - 8,973
+     - 795.9
    * - logic
      - 44,529
      - 4,754.6
+     - 44,529
+     - 4,754.1
    * - total
      - 80,390
      - 10,501.1
+     - 76,964
+     - 10,153.3
 
-Not counted are 4,214 tap cells, 98,688 fill and decap cells and the six SRAMs.
+Not counted are 4,214 tap cells in both releases, 98,688 fill and decap cells
+in release 1.0 and 99,184 in release 1.1, and the six SRAMs.
+
+Release 1.1 has 74 more clock buffers and gates: the buffer at the ``clk``
+pin, the six SRAM feeders (``*_feeder``) and 69 delay cells at gate inputs
+(``*_u_icg_delay*``, ``BUFx2``), less 2 of the builder's 51 delay buffers
+(``delaybuf_*``). These are counted by instance name in the final netlists of
+the two builds.
 
 Cause
 -----
 
-The skew and the insertion have one cause, the part of the tree that feeds
-the clock gates. The gates are clustered as macro sinks and each gets a
-separate tree, so their inputs differ by 142 ps at SS, and balancing pads the
-ungated trunk with four delay buffers to meet the slowest gates.
+In release 1.0 the skew and the insertion had one cause, the part of the tree
+that feeds the clock gates. The gates are clustered as macro sinks and each
+gets a separate tree, so their inputs differed by 142 ps at SS, and balancing
+padded the ungated trunk with four delay buffers to meet the slowest gates.
 
-Three causes of similar size account for about 8,500 of the 11,324 hold
-cells. Scan links that cross clock branches carry about 3,800, the late SRAM
-clock pins cost about 2,400, and the 300 ps hold uncertainty of ``ring_clk``
-about 2,300. Only the first two depend on the tree, and no single change at
-the tree removes all three, nor the skew with them.
+Release 1.1 keeps that tree and its padding and brings every gated branch to
+the padded trunk, and sign-off gives 58.1 ps of skew against 116.3 ps. The
+skew left at SS is set by the 13 registers of
+``u_window_filter.u_stage02_gate``, which spread over 55.3 ps. The other
+registers span 39.7 ps, and the branch means still differ by up to 33.8 ps
+among them. The mean arrival is still set by the builder's padding at the
+ungated trunk. The branches meet the trunk rather than the trunk the
+branches, since the gate tree reaches the gates too late for the largest gated
+branches to come earlier (Clock tree balance of release 1.1, section Measured
+cause). The trunk mean at SS is 8.5 ps earlier than in release 1.0 in the
+report, but the early branches that held release 1.0's mean below the trunk
+now meet it, so the mean arrival at sign-off rises from 354.9 to 361.8 ps.
 
-Scan links regrouped after the tree
------------------------------------
+Hold cells fell from 11,324 to 7,814, most of the drop on scan links across
+branches, which the regrouping made rare, and on SRAM inputs. Of the 4,665
+left on scan links, 2,002 are on ``clk`` links within one leaf and 1,527 on
+the ``ring_clk`` chain for the 300 ps hold uncertainty of that clock. Of the
+functional cells, 1,428 remain on SRAM inputs, where the lead of the SRAM
+clock pins at SS is gone at FF, and 762 on ``ring_clk`` paths as in release
+1.0. The ``ring_clk`` cells, 2,289 in all, do not depend on the ``clk`` tree.
+
+Scan links regrouped after the tree, trial on release 1.0
+---------------------------------------------------------
 
 The scan regrouping is the change that stays within the clock tree stage and
-leaves the tree as built, so it was tried once on that stage alone, on the
-``309ec32`` build. Every figure of this section comes from that trial. A copy
+leaves the tree as built, so it was first tried once on that stage alone, on
+the ``309ec32`` build. This trial led to the regrouping that the clock tree
+stage now runs. Every figure of this section comes from that trial. A copy
 of the clock tree stage script restitched the seven ``clk`` chains right after
 the tree was built and legalised, before any repair. Each chain keeps its flops
 and its falling-edge flops first, and takes them leaf by leaf, with leaves in a
@@ -272,8 +580,8 @@ serpentine over their centres. Clone and synchronizer groups move whole, and
 the ring chain stays as it was. The stage ran from the clone database of the
 ``309ec32`` build with 4 threads. Hold cells were classified by the hold
 report on both cts databases with placement parasitics at FF. The clock tree
-stage of the build of commit ``9e30ac9`` is the same database as the baseline
-column.
+stage of release 1.0 is the same database as the baseline column, as the flow
+changed only from the ECO stage on.
 
 .. list-table::
    :header-rows: 1
@@ -320,15 +628,21 @@ them on SRAM inputs. The baseline's ``func`` repair stopped with hold still
 failing, while the regrouped run met it, so the functional counts do not
 compare like for like. Skew and insertion do not change, as expected.
 
-The regrouping is not in the flow. It is the first open point after release
-1.0.
+The regrouped chain list and the regrouped cts netlist passed
+``scripts/scan_flush.py`` (8 chains, 8,483 flops). In release 1.1 the
+regrouping runs after the balance of the tree and restitched 6,208 links in
+the build of commit ``c5ff4b2``. Its final database has 6,539 ``clk`` links
+within one leaf and 1,081 across branches, as in the trial.
 
 Not checked
 -----------
 
-The route, eco and final stages and sign-off were not run with the regrouped
-chains, so the effect on the final hold count, on routing and on the scan
-checks of sign-off is not known. The regrouped chain list and the regrouped
-cts netlist pass ``scripts/scan_flush.py`` (8 chains, 8,483 flops). The SRAM
-figures rest on the typical-only model. No change to the gate clustering or to
-the SRAM clock pins was tried.
+The reports of both releases were made by the three scripts on the final
+databases named above and were not run again for this record. Sign-off gives
+no figures by branch, so every branch figure is the report session's. The
+regrouping and the balance came into the flow together, so their shares of
+the drop in hold cells are not told apart. The SRAM clock pins are aimed at
+SS alone, and their offset at FF is not part of the balance. The chain list
+of release 1.1 passes ``scripts/scan_flush.py`` on its final netlist (8
+chains, 8,483 flops, 2,528 shifts). The SRAM figures rest on the typical-only
+model.

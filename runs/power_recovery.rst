@@ -99,5 +99,5 @@ which stays open:
      - 46.90
 
 The removed hold cells and the flavour swaps take 0.14 mW off the
-combinational power. The balance cells of the clock tree (85 delay cells, 6
+combinational power. The balance cells of the clock tree (69 delay cells, 6
 SRAM feeders and the buffer at the ``clk`` pin) add 0.13 mW of clock power.

@@ -1,13 +1,13 @@
-Stage balance of the signed-off build
-=====================================
+Stage balance of the release 1.1 build
+======================================
 
 The fixed-latency path of the block has ten arithmetic stages, ``stage01``
 to ``stage10``, whose registers carry the stage number in their names. Each
 stage is sized so that none carries more than 250 ps more setup slack than the
 tightest one (Tarantella-ITM specification, Pipeline). The table gives the
 worst setup slack at the D pins of each stage's registers on the final layout
-of the build of commit ``9e30ac9``, at SS in ``func`` on extracted
-parasitics.
+of the build of commit ``c5ff4b2`` (release 1.1), at SS in ``func`` on
+extracted parasitics.
 
 Stage table
 -----------
@@ -33,72 +33,77 @@ stage.
    * - ``stage01``
      - window filter
      - 174
-     - 49.5
-     - 49.5
-     - 19.5
+     - 36.1
+     - 36.1
+     - 6.1
    * - ``stage02``
      - window filter
      - 13
-     - 41.6
-     - 41.6
-     - 11.5
+     - 32.4
+     - 32.4
+     - 2.3
    * - ``stage03``
      - expander
      - 114
-     - 58.7
-     - 58.7
-     - 28.6
+     - 31.3
+     - 31.3
+     - 1.3
    * - ``stage04``
      - expander
      - 32
-     - 94.9
-     - 94.9
-     - 64.9
+     - 52.8
+     - 52.8
+     - 22.7
    * - ``stage05``
      - chroma scale
      - 252
-     - 30.9
-     - 30.9
-     - 0.9
+     - 30.1
+     - 30.1
+     - 0.1
    * - ``stage06``
      - chroma scale
      - 48
-     - 213.0
-     - 213.0
-     - 183.0
+     - 203.3
+     - 203.3
+     - 173.2
    * - ``stage07``
      - gain
      - 124
-     - 31.0
-     - 31.0
-     - 1.0
+     - 30.1
+     - 30.1
+     - 0.0
    * - ``stage08``
      - gain
      - 33
-     - 56.6
-     - 56.6
-     - 26.6
+     - 48.3
+     - 48.3
+     - 18.2
    * - ``stage09``
      - colour matrix
      - 426
-     - 30.0
-     - 30.0
+     - 30.1
+     - 30.1
      - 0.0
    * - ``stage10``
      - colour matrix
      - 72
-     - 83.4
-     - 83.4
-     - 53.4
+     - 35.1
+     - 35.1
+     - 5.1
 
-The tightest stage is ``stage09``, the matrix partial products, at 30.0 ps.
-The loosest is ``stage06``, the chroma rounding and saturation, 183.0 ps above
-it, so the spread is within the 250 ps rule by 67.0 ps:
+The tightest stage is ``stage07``, the gain partial products, at 30.1 ps.
+The loosest is ``stage06``, the chroma rounding and saturation, 173.2 ps above
+it, so the spread is within the 250 ps rule by 76.8 ps:
 
 .. code-block:: text
 
-   tightest stage09 at 30.0 ps, spread 183.0 ps against 250 ps
-   STAGES PASS: spread 183.0 ps
+   tightest stage07 at 30.1 ps, spread 173.2 ps against 250 ps
+   STAGES PASS: spread 173.2 ps
+
+The tightest stage is now ``stage07`` (``stage09`` at 30.0 ps in release
+1.0), as ``stage05``, ``stage07`` and ``stage09`` end within 0.1 ps of each
+other (30.13, 30.07 and 30.10 ps in sign-off). The spread narrowed from
+183.0 ps because ``stage06`` came down from 213.0 ps to 203.3 ps.
 
 Session
 -------
@@ -111,12 +116,12 @@ corners, which is always the SS one. The port delays count from the
 register that ``at_mean_arrival`` picks when the SDC is read, here before
 any parasitics and over both corners. That choice moves port paths only,
 never the register-to-register paths of the table, which agree with
-sign-off's SS-only session to 0.1 ps. It shows in the session's overall
-worst slack, 20.7 ps, against 30.0 ps for the whole block in sign-off.
-The stage report does not name that path. The final stage, which loads the
-block the same way, gives the same 20.7 ps on ``fab_in_valid`` to
-``u_fabric_pipe.stage_in_data[157]_reg`` in its path report
-(``final/setup_paths.txt``), where sign-off gives that path 37.2 ps.
+sign-off's SS-only session to 0.1 ps. On the release 1.0 build it showed in
+the session's overall worst slack, 20.7 ps, against 30.0 ps for the whole
+block in sign-off. The stage report does not name that path. The final stage
+of that build, which loaded the block the same way, gave the same 20.7 ps on
+``fab_in_valid`` to ``u_fabric_pipe.stage_in_data[157]_reg`` in its path
+report (``final/setup_paths.txt``), where sign-off gave that path 37.2 ps.
 
 One-corner session
 ------------------

@@ -47,8 +47,10 @@ condition (``flow/lib/corner.tcl``). The ECO stage repairs setup at SS and
 hold at FF in separate sessions, and the trim stage chooses hold swaps at FF
 and setup swaps at SS in separate sessions. Each takes the other corner's
 slack from a table that the session before wrote (doc/plan.rst, Timing
-closure). The clock tree and route stages, which repair on placement and
-global-route estimates before any extraction, still load both corners.
+closure). In release 1.0 the clock tree and route stages, which repair on
+placement and global-route estimates before any extraction, still loaded both
+corners. In release 1.1 they too repair setup in an SS session and hold in a
+separate FF session.
 
 Run
 ---
@@ -70,8 +72,9 @@ hold in both modes), the worst at +9.4 ps.
 ``make records`` times the final layout with ``scripts/flow_paths.tcl`` in
 one session a mode and corner, as the flow's steps now do, and
 ``scripts/slack_compare.py`` pairs its paths with sign-off's by endpoint and
-startpoint (``reports/slack_compare.txt``, ``SLACK COMPARE PASS: 40 paths
-within 1.0 ps``). The largest difference is 0.01 ps:
+startpoint (``reports/slack_compare.txt``). On the build of commit
+``c5ff4b2`` (release 1.1) it reports ``SLACK COMPARE PASS: 40 paths within
+1.0 ps``, and the largest difference is 0.01 ps, as in release 1.0:
 
 .. list-table::
    :header-rows: 1
@@ -81,30 +84,30 @@ within 1.0 ps``). The largest difference is 0.01 ps:
      - Ten worst, sign-off (ps)
      - Largest difference (ps)
    * - ``func`` setup SS
-     - 30.03 to 31.00
-     - 30.03 to 31.00
-     - 0.00
+     - 30.03 to 30.27
+     - 30.03 to 30.27
+     - 0.01
    * - ``func`` hold FF
-     - 9.43 to 13.60
-     - 9.43 to 13.60
-     - 0.01
+     - 14.90 to 15.01
+     - 14.90 to 15.01
+     - 0.00
    * - ``shift`` setup SS
-     - 70.12 to 525.61
-     - 70.12 to 525.62
-     - 0.01
+     - 80.58 to 540.67
+     - 80.58 to 540.67
+     - 0.00
    * - ``shift`` hold FF
-     - 9.43 to 13.60
-     - 9.43 to 13.60
-     - 0.01
+     - 14.90 to 15.01
+     - 14.90 to 15.01
+     - 0.00
 
 .. code-block:: text
 
    mode   check  corner  flow (ps)   sign-off     diff  endpoint
-   func   setup  SS          30.03      30.03    -0.00  g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][10]_reg/D
-   func   hold   FF           9.43       9.43    -0.00  g_lane[0].u_lane.u_gain.stage08_gain_luma[4]_reg/SI
-   func   hold   FF          12.35      12.36    -0.01  g_lane[0].u_lane.align[1].delay_chroma[2]_reg/SI
-   shift  setup  SS          70.12      70.12    -0.00  u_ring_node.capture_addr[15]_reg/SI
-   shift  hold   FF           9.43       9.43    -0.00  g_lane[0].u_lane.u_gain.stage08_gain_luma[4]_reg/SI
+   func   setup  SS          30.03      30.03    -0.00  u_fabric_pipe.stage_in_data[123]_reg/D
+   func   setup  SS          30.08      30.09    -0.01  u_fabric_pipe.stage_in_data[125]_reg/D
+   func   hold   FF          14.90      14.90     0.00  u_pixel_linebuf.center_cb[11]_reg/SI
+   shift  setup  SS          80.58      80.58    -0.00  u_ring_node.capture_addr[15]_reg/SI
+   shift  hold   FF          14.90      14.90     0.00  u_pixel_linebuf.center_cb[11]_reg/SI
 
 On the ``309ec32`` layout the same comparison had matched ``func`` within
 0.01 ps in single-corner sessions with the SPEF read first, and had missed
@@ -116,18 +119,23 @@ On the ``309ec32`` layout the same comparison had matched ``func`` within
    * - Sign-off figure
      - ``309ec32``
      - ``c6b53ca`` flow
+     - ``c5ff4b2`` (release 1.1)
    * - setup, ``func`` SS / TT / FF
      - +30.0 / +110.6 / +144.3 ps
      - +30.0 / +116.1 / +150.2 ps
+     - +30.0 / +117.1 / +160.1 ps
    * - hold, ``func`` SS / TT / FF
      - +25.6 / +16.4 / +8.3 ps
      - +25.4 / +15.8 / +9.4 ps
+     - +24.2 / +18.0 / +14.9 ps
    * - setup and hold, ``shift``, worst corner
      - +36.7 / +8.3 ps
      - +70.1 / +9.4 ps
+     - +80.6 / +14.9 ps
    * - worst hold path at FF
      - ``fab_in_data[29]`` into its input register
      - a scan link, ``stage08_gain_luma[9]`` to ``[4]``
+     - a scan link, ``center_cr[19]`` to ``center_cb[11]``
 
 The ``make records`` step runs after every whole sign-off in ``make
 signoff`` and fails when a pair differs by more than 1 ps.

@@ -1,11 +1,13 @@
-Worst setup paths of the signed-off build
-=========================================
+Worst setup paths of the release 1.1 build
+==========================================
 
-The worst setup slack of the layout of the build of commit ``9e30ac9`` is
-30.0 ps at SS in ``func``. The trim stage swapped cell flavours on the paths
-under its 30 ps setup target, so the ten worst paths lie within 1.0 ps of one
-another. Nine of them end in ``stage09``, the partial products of the colour
-matrix, and one in ``stage05``, the chroma scale.
+The worst setup slack of the layout of the build of commit ``c5ff4b2``
+(release 1.1) is 30.0 ps at SS in ``func``. The trim stage swapped cell
+flavours on the paths under its 30 ps setup target, so the ten worst paths lie
+within 0.3 ps of one another (1.0 ps in release 1.0). Four of them end in
+``stage09``, the partial products of the colour matrix, two in ``stage05``,
+the chroma scale, one in ``stage07``, the gain, and three in the input
+register of the fabric bus, from the ``fab_in_valid`` port.
 
 Ten worst paths
 ---------------
@@ -29,86 +31,91 @@ sessions give the same ten paths, within 0.01 ps.
      - Sign-off (ps)
      - Own (ps)
    * - 1
-     - ``u_table_bank.matrix[19]_reg_clone1``
-     - table
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][10]_reg``
-     - 09
+     - ``fab_in_valid``
+     - port
+     - ``u_fabric_pipe.stage_in_data[123]_reg``
+     - fabric
      - 30.03
      - 30.03
    * - 2
-     - ``g_lane[1].u_lane.align[1].delay_chroma[7]_reg``
-     - delay
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][15]_reg``
-     - 09
-     - 30.17
-     - 30.17
+     - ``u_window_filter.stage02_filter_average[0][11]_reg_clone2``
+     - 02
+     - ``g_lane[1].u_lane.u_gain.stage07_gain_rows[11]_reg``
+     - 07
+     - 30.07
+     - 30.07
    * - 3
-     - ``g_lane[1].u_lane.u_gain.stage08_gain_luma[4]_reg``
-     - 08
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][98]_reg``
-     - 09
-     - 30.51
-     - 30.51
+     - ``fab_in_valid``
+     - port
+     - ``u_fabric_pipe.stage_in_data[125]_reg``
+     - fabric
+     - 30.09
+     - 30.08
    * - 4
-     - ``g_lane[0].u_lane.u_gain.stage08_gain_luma[8]_reg``
-     - 08
-     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][133]_reg``
+     - ``g_lane[0].u_lane.align[1].delay_chroma[12]_reg``
+     - delay
+     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][187]_reg``
      - 09
-     - 30.54
-     - 30.54
+     - 30.10
+     - 30.10
    * - 5
+     - ``u_pixel_linebuf.center_y[5]_reg_clone1``
+     - line buffer
+     - ``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[3]_reg``
+     - 05
+     - 30.13
+     - 30.13
+   * - 6
+     - ``g_lane[1].u_lane.align[1].delay_chroma[17]_reg``
+     - delay
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][195]_reg``
+     - 09
+     - 30.18
+     - 30.18
+   * - 7
+     - ``fab_in_valid``
+     - port
+     - ``u_fabric_pipe.stage_in_data[152]_reg``
+     - fabric
+     - 30.22
+     - 30.23
+   * - 8
      - ``g_lane[1].u_lane.align[1].delay_chroma[21]_reg``
      - delay
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][102]_reg``
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][218]_reg``
      - 09
-     - 30.65
-     - 30.65
-   * - 6
-     - ``g_lane[0].u_lane.align[1].delay_chroma[16]_reg``
-     - delay
-     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][36]_reg``
-     - 09
-     - 30.87
-     - 30.87
-   * - 7
-     - ``g_lane[0].u_lane.u_gain.stage08_gain_luma[8]_reg``
-     - 08
-     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][15]_reg``
-     - 09
-     - 30.91
-     - 30.91
-   * - 8
-     - ``u_pixel_linebuf.center_y[6]_reg_clone3``
-     - line buffer
-     - ``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[10]_reg``
-     - 05
-     - 30.94
-     - 30.94
+     - 30.25
+     - 30.25
    * - 9
-     - ``g_lane[1].u_lane.align[1].delay_chroma[15]_reg_clone1``
-     - delay
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][99]_reg``
-     - 09
-     - 30.96
-     - 30.96
+     - ``u_pixel_linebuf.center_y[16]_reg``
+     - line buffer
+     - ``g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[9]_reg``
+     - 05
+     - 30.26
+     - 30.26
    * - 10
-     - ``g_lane[0].u_lane.u_gain.stage08_gain_luma[8]_reg``
-     - 08
-     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][198]_reg``
+     - ``g_lane[1].u_lane.align[1].delay_chroma[3]_reg``
+     - delay
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][106]_reg``
      - 09
-     - 31.00
-     - 31.00
+     - 30.27
+     - 30.27
 
 The unit of each path is that of its end register: the colour matrix of
-lane 0 or 1 (``g_lane[N].u_lane.u_matrix``), and for path 8 the chroma scale of
-lane 0 (``g_lane[0].u_lane.u_chroma``). Three kinds of start register carry no
-stage number. ``align[1].delay_chroma`` is the last plain delay register of a
-lane's chroma, which waits there for the gained luma. It is loaded with
-``stage08`` and feeds ``stage09``. ``u_table_bank.matrix`` holds the matrix
-coefficients, which change only between frames, and
-``u_pixel_linebuf.center_y`` is the center luma of the pixel line buffer. All
-three kinds were split by the clone stage (see the record of register clones),
-and paths 1, 8 and 9 start at clones.
+lane 0 or 1 (``g_lane[N].u_lane.u_matrix``) for paths 4, 6, 8 and 10, the
+chroma scale (``g_lane[N].u_lane.u_chroma``) for paths 5 and 9, the gain of
+lane 1 (``g_lane[1].u_lane.u_gain``) for path 2, and the fabric bus
+(``u_fabric_pipe``) for paths 1, 3 and 7. ``u_fabric_pipe.stage_in_data`` is
+the bus's input register, loaded while ``fab_in_valid`` is high, and carries
+no stage number. Two kinds of start register carry none either.
+``align[1].delay_chroma`` is the last plain delay register of a lane's chroma,
+which waits there for the gained luma. It is loaded with ``stage08`` and feeds
+``stage09``. ``u_pixel_linebuf.center_y`` is the center luma of the pixel line
+buffer. Both kinds were split by the clone stage (see the record of register
+clones), as was ``stage02_filter_average``, and paths 2 and 5 start at clones.
+In release 1.0 the worst path started at a clone of the table bank
+(``u_table_bank.matrix[19]_reg_clone1``, 30.03 ps), and no ``fab_in_valid``
+path was among the ten.
 
 Flow against sign-off
 ---------------------
@@ -126,32 +133,34 @@ The own sessions of ``flow_paths.tcl`` load one corner each, read the SPEF
 ahead of the SDC as sign-off does, and read the flow's run-time copy of the
 sequential Liberty, in which the clock gates' falling CLK-to-GCLK arc has no
 ``(ENA) + (!ENA * SE)`` condition, as in sign-off's own copy. On the build of
-commit ``9e30ac9`` they match sign-off within 0.01 ps on all 40 paths. The
-worst hold paths at FF are scan links between registers in both modes, and no
-input port is among the ten:
+commit ``c5ff4b2`` (release 1.1) they match sign-off within 0.01 ps on all 40
+paths. The worst hold paths at FF are scan links between registers in both
+modes, and no input port is among the ten:
 
 .. code-block:: text
 
    mode   check  corner  flow (ps)   sign-off     diff  endpoint                                                         startpoint
-   func   setup  SS          30.03      30.03    -0.00  g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][10]_reg/D       u_table_bank.matrix[19]_reg_clone1/QN
-   func   hold   FF           9.43       9.43    -0.00  g_lane[0].u_lane.u_gain.stage08_gain_luma[4]_reg/SI              g_lane[0].u_lane.u_gain.stage08_gain_luma[9]_reg/QN
-   shift  setup  SS          70.12      70.12    -0.00  u_ring_node.capture_addr[15]_reg/SI                              scan_in[7]
-   shift  hold   FF           9.43       9.43    -0.00  g_lane[0].u_lane.u_gain.stage08_gain_luma[4]_reg/SI              g_lane[0].u_lane.u_gain.stage08_gain_luma[9]_reg/QN
+   func   setup  SS          30.03      30.03    -0.00  u_fabric_pipe.stage_in_data[123]_reg/D                           fab_in_valid
+   func   hold   FF          14.90      14.90     0.00  u_pixel_linebuf.center_cb[11]_reg/SI                             u_pixel_linebuf.center_cr[19]_reg/QN
+   shift  setup  SS          80.58      80.58    -0.00  u_ring_node.capture_addr[15]_reg/SI                              scan_in[7]
+   shift  hold   FF          14.90      14.90     0.00  u_pixel_linebuf.center_cb[11]_reg/SI                             u_pixel_linebuf.center_cr[19]_reg/QN
    SLACK COMPARE PASS: 40 paths within 1.0 ps
 
 On the ``309ec32`` build the same sessions read the kit's Liberty. There no
 rising clock edge reached the gated registers once ``scan_en`` was held at 1,
 the port budgets' reference register moved, and the ten worst ``shift`` hold
 paths at FF, all from input ports, came out 14.1 ps over sign-off's. On the
-new build no input port is among the ten worst hold paths, so the comparison
-does not show the port paths with the run-time copy.
+builds of release 1.0 and 1.1 no input port is among the ten worst hold
+paths, so the comparison does not show the port paths with the run-time copy.
 
 The final stage still loads SS and FF together and reads the SDC before the
 SPEF, so its reference register is picked on clock arrivals without
-parasitics. Its own worst setup at SS, 20.7 ps, is on ``fab_in_valid`` to
-``u_fabric_pipe.stage_in_data[157]_reg``, which sign-off puts at 37.2 ps. Its
-worst hold at FF, 9.4 ps, is sign-off's worst hold path, the scan link into
-``g_lane[0].u_lane.u_gain.stage08_gain_luma[4]_reg``.
+parasitics. Its own worst setup at SS, 23.5 ps, is on ``fab_in_valid`` to
+``u_fabric_pipe.stage_in_data[123]_reg``, the path that sign-off puts at
+30.0 ps as its worst (release 1.0: 20.7 ps to ``stage_in_data[157]_reg``,
+37.2 ps in sign-off). Its worst hold at FF, 14.9 ps, is sign-off's worst hold
+path, the scan link from ``u_pixel_linebuf.center_cr[19]_reg`` into
+``u_pixel_linebuf.center_cb[11]_reg``.
 
 Not checked
 -----------

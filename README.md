@@ -20,85 +20,112 @@ the verification plan and the k-induction proofs are in
 
 ## Status
 
-**Release 1.0: commit `d981e86`. SIGNOFF PASS.** One `make` in a fresh clone
-of `d981e86`, from an empty build folder, built every stage to GDS and the
-hand-off folder, and passed the whole sign-off (29 checks, `lock` and the
-outline goal among them, in both modes at the SS, TT and FF corners), the
-project's own checks and their negative runs. `signoff run --release` then
-passed, and the build changed no tracked file (runs/release_1.0.rst). Its
-databases, DEF and netlist are byte-identical to the workspace build of commit
-`9e30ac9` (flow of `c6b53ca`), whose sign-off run, repeated with `--record`, gave the figures
-below. The RTL is frozen at `12b0b60`. `signoff/pending` is empty.
+**Release 1.1: commit `c5ff4b2`. SIGNOFF OPEN, not signed off.** Every check
+of the sign-off passes in both modes at the SS, TT and FF corners, and every
+limit and target of the specification is met, with the margins of release 1.0
+kept (setup +30.0 ps at SS, hold above zero at FF in both modes). Four goals
+of release 1.1 are missed and stand in `signoff/pending` with their figures
+and causes: the mean clock arrival, the placed cells, the cell area and the
+standard cells' power. The clock skew goal is met. The figures below come from
+the sign-off run of the layout of `c5ff4b2`, recorded with `--record`, and the
+release run of that commit is in runs/release_1.1.rst. The RTL is frozen at
+`12b0b60`.
 
-| Target | Limit | Measured | From |
-|---|---|---|---|
-| Setup, `func`, 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | >= 0 | +30.0 ps (TT +116.1, FF +150.2) | signoff slack |
-| Hold, `func`, 10 ps uncertainty | >= 0 at FF | +9.4 ps at FF (SS +25.4, TT +15.8) | signoff slack |
-| Scan shift at 100 MHz | setup and hold >= 0 | +70.1 ps at SS, +9.4 ps at FF | signoff slack |
-| Ring clock, 100 MHz, asynchronous, 3% uncertainty | crossings bounded | pass | signoff crossings, slack |
-| Pixel input, west, 400 ps | met | pass | signoff slack, placement |
-| Pixel output, east, 500 ps | met | pass | signoff slack, placement |
-| Fabric bus, south in 550 ps, north out 450 ps, matched order | met | pass | signoff slack, `scripts/floorplan_check.tcl` |
-| Ring, west, 4 ns each way | met | pass | signoff slack |
-| Port-register skew | 50 ps (5% of the period) | 36.7 ps at SS | signoff clocks |
-| Clock-pin slew at TT | 60 ps | 57.1 ps | signoff clocks |
-| Clock skew, insertion at SS | | 116.3 ps, 354.9 ps (runs/clock_tree.rst) | signoff clocks |
-| Slew and capacitance | Liberty and SDC | pass, worst SE pin 0.281 ns against 0.32 ns | signoff electrical |
-| Outline | 3:2, 54% at the start, die <= 31,000 um2 | 215.46 x 143.64 um, 30,949 um2, 54.3% at the start, 64.0% after routing | signoff goals, placement |
-| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (389 um on M7) | signoff routing, grid |
-| Static IR drop, 2 mW per SRAM | <= 3% per rail | 2.52% (17.7 mV), estimate on the typical-only SRAM model | signoff ir |
-| SLVT share | <= 35% of cells | 5.2% | `scripts/slvt_share.py` |
-| Latency | exactly one line plus 16 cycles | 16 on every pair; proved by k-induction | signoff goals, bench, `make prove` |
-| Throughput | 2 Gpixel/s | 2.0 | signoff goals, bench `test=workload` |
-| Stage balance | spread <= 250 ps | 183.0 ps, tightest stage09 at 30.0 ps (runs/stage_report.rst) | `scripts/stage_report.tcl` |
-| Register clones | fanout and slack recorded, equivalence kept | 147 clones of 133 registers (runs/clone.rst); signoff equiv passes | `make clone`, `make records`, signoff equiv |
-| Full scan | every chain shifts its pattern | pass, 8 chains, 8,483 flops | `scripts/scan_flush.py` |
-| Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.py` |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make handoff`: also TT, `shift` models and the netlist with supplies; views check passes | `scripts/views_check.py` |
-| DRC, LVS, equivalence, gate-level simulation | signoff | pass | signoff |
-| Bench, coverage, mutants | signoff bars | pass; lines 99.7%, branches 98.9%, mutants 29/30 and 19/20 | signoff |
-| Placed cells | about 80,000 at `LANES = 2` | 80,390 | signoff placement, `make cell-kinds` |
-| Power on the workload | | 46.9 mW, leakage 0.86 mW, estimate | signoff power |
+Release 1.1 against release 1.0, for the goals of release 1.1:
 
-Closed:
+| Goal | Bound | Release 1.0 (`d981e86`) | Release 1.1 (`c5ff4b2`) | |
+|---|---|---|---|---|
+| Clock skew, largest over clocks, modes and corners | <= 60 ps | 116.3 ps | 58.1 ps | met |
+| Mean clock arrival, largest over modes and corners | <= 300 ps | 354.9 ps | 361.8 ps | open |
+| Placed cells | <= 75,000 | 80,390 | 76,964 | open |
+| Cell area | <= 9,900 um2 | 10,501.1 um2 | 10,153.3 um2 | open |
+| Standard cells' power on the workload | <= 16.5 mW | 17.94 mW | 17.94 mW | open |
+| Power on the workload | <= release 1.0 | 46.91 mW | 46.90 mW | met |
+| Hold cells (`scripts/hold_buffers.tcl`) | <= 6,000 | 11,324 | 7,814 | open |
 
-- The ECO stage routes only the nets that it touched. Extraction had dropped
-  the router's patches from the database it then routed. 77,020 of 77,158
-  untouched nets keep their wires exactly, and the router moved parts of 138
-  aside (runs/eco_incremental.rst).
-- Every step that repairs or trims timing on the routed block reads one
-  corner as sign-off does. The ten worst setup paths at SS and hold paths at
-  FF agree with sign-off within 0.01 ps in both modes. The hold repair now
-  reaches the port paths, which lie at +15.2 ps and above
-  (runs/timer_agreement.rst).
-- The planned size is about 80,000 placed cells at `LANES = 2`, with a table by
-  kind (doc/plan.rst, Floorplan).
-- The fixed latency and the frame-boundary table swap are proved by k-induction
-  on the control logic, and each proof fails on its mutated copies
-  (runs/proofs.rst).
+Every target of the specification, with the figures of release 1.1 and those
+of release 1.0 where they moved:
 
-Open points, none of them a failing check:
+| Target | Limit | Measured (release 1.1) | Release 1.0 | From |
+|---|---|---|---|---|
+| Setup, `func`, 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | >= 0 | +30.0 ps (TT +117.1, FF +160.1) | TT +116.1, FF +150.2 | signoff slack |
+| Hold, `func`, 10 ps uncertainty | >= 0 at FF | +14.9 ps at FF (SS +24.2, TT +18.0) | +9.4 ps | signoff slack |
+| Scan shift at 100 MHz | setup and hold >= 0 | +80.6 ps at SS, +14.9 ps at FF | +70.1, +9.4 ps | signoff slack |
+| Ring clock, 100 MHz, asynchronous, 3% uncertainty | crossings bounded | pass | | signoff crossings, slack |
+| Pixel input, west, 400 ps | met | pass | | signoff slack, placement |
+| Pixel output, east, 500 ps | met | pass | | signoff slack, placement |
+| Fabric bus, south in 550 ps, north out 450 ps, matched order | met | pass | | signoff slack, `scripts/floorplan_check.tcl` |
+| Ring, west, 4 ns each way | met | pass | | signoff slack |
+| Port-register skew | 50 ps (5% of the period) | 36.0 ps in `shift`, 22.3 ps in `func` | 36.7 ps | signoff clocks |
+| Clock-pin slew at TT | 60 ps | 52.6 ps | 57.1 ps | signoff clocks |
+| Slew and capacitance | Liberty and SDC | pass, worst 0.292 ns against 0.32 ns | 0.281 ns | signoff electrical |
+| Outline | 3:2, 54% at the start, die <= 31,000 um2 | 215.46 x 143.64 um, 30,949 um2, 54.3% at the start, 62.8% after routing | 64.0% | signoff goals, placement |
+| Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7 (449 um on M7) | 389 um | signoff routing, grid |
+| Static IR drop, 2 mW per SRAM | <= 3% per rail | 2.52% (17.7 mV), estimate on the typical-only SRAM model | | signoff ir |
+| SLVT share | <= 35% of cells | 3.7% | 5.2% | `scripts/slvt_share.py` |
+| Latency | exactly one line plus 16 cycles | 16 on every pair; proved by k-induction | | signoff goals, bench, `make prove` |
+| Throughput | 2 Gpixel/s | 2.0 | | signoff goals, bench `test=workload` |
+| Stage balance | spread <= 250 ps | 173.2 ps, tightest stage07 at 30.1 ps (runs/stage_report.rst) | 183.0 ps | `scripts/stage_report.tcl` |
+| Register clones | fanout and slack recorded, equivalence kept | 147 clones of 133 registers (runs/clone.rst); signoff equiv passes | | `make clone`, `make records`, signoff equiv |
+| Full scan | every chain shifts its pattern | pass, 8 chains, 8,483 flops, chains regrouped by clock leaf | | `scripts/scan_flush.py` |
+| Four-state reset check | no unknown control output | pass | | `scripts/reset_xcheck.py` |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make handoff`: also TT, `shift` models, the netlist with supplies and the chain list; views check passes | | `scripts/views_check.py` |
+| DRC, LVS, equivalence, gate-level simulation | signoff | pass | | signoff |
+| Bench, coverage, mutants | signoff bars | pass; lines 99.7%, branches 98.9%, mutants 29/30 and 19/20 | | signoff |
+| Power on the workload | | 46.90 mW, leakage 0.85 mW, estimate | 46.91 mW | signoff power |
 
-- The clock tree gives 116 ps of skew between its clock-gate branches, and
-  the flow adds 11,324 hold cells, 7,453 of them on scan links, most between
-  flops on different branches. Scan links regrouped by clock leaf after the
-  tree cut the tree stage's hold cells on scan links from 3,141 to 1,308 in
-  one trial, which was not carried to sign-off. This is the first open point
-  after release 1.0 (runs/clock_tree.rst).
+Closed in release 1.1:
+
+- The clock tree is balanced across its clock-gate branches. A buffer at the
+  `clk` pin drives the tree's root, each branch is measured on propagated
+  clocks at SS after the tree is built and brought to the ungated trunk's
+  mean, and the SRAM clock pins are fed 60 ps ahead of the registers. Skew
+  fell from 116.3 to 58.1 ps (runs/clock_tree_balance.rst, runs/clock_tree.rst).
+- The `clk` scan chains are stitched again by clock leaf after the tree, and
+  the ECO stage puts a delay cell at each SI pin still short of hold. The scan
+  flush and sign-off's scan checks pass, and the hand-off folder carries the
+  new chain list (runs/hold_repair.rst).
+- The clock tree and route stages repair setup in a session at SS and hold in
+  a session at FF (doc/plan.rst, Timing closure).
+- The trim stage gives back a flavour on logic cells with setup to spare. The
+  resizer's power recovery before routing was tried and taken out, since it
+  keeps no setup margin (runs/power_recovery.rst).
+- The 109 `PDN-0110` warnings of the floorplan are the VDD strap at
+  x = 17.7 um overlapping the west SRAM's own stripes by less than a via
+  needs; the grid is kept (runs/pdn_vias.rst).
+- `scripts/stage_report.tcl` times one corner with the SPEF ahead of the SDC.
+  Its 20.7 ps on the release 1.0 layout was a `fab_in_valid` port path timed
+  against another reference register, and each stage's figure now equals
+  sign-off's path to the same register (runs/stage_report.rst).
+
+Open points:
+
+- Mean clock arrival 361.8 ps against the 300 ps goal. The tree builder's gate
+  tree reaches the clock gates late and the largest gated trees are deep, so
+  the balance keeps the builder's padding at the ungated trunk. Three
+  attempts to feed the gates earlier did not converge or came slower
+  (runs/clock_tree_balance.rst). Listed in `signoff/pending`.
+- 76,964 placed cells and 10,153.3 um2 against 75,000 and 9,900, and 7,814
+  hold cells against 6,000. The clock tree and route stages hold most nets for
+  their setup on estimates and repair little hold, and the `ring_clk` chain
+  keeps 1,513 cells for its 300 ps hold uncertainty (runs/hold_repair.rst).
+  Listed in `signoff/pending`.
+- 17.94 mW of standard cells against 16.5 mW. The balance cells add clock
+  power about as much as the removed hold cells save, and few cells have setup
+  to give back at +30 ps (runs/power_recovery.rst). Listed in
+  `signoff/pending`.
 - A frame whose last line has a single pair loses its last output line. Such a
   line lies outside the specified widths, but the interface specification keeps
   the output timing of frames that break the rules. The RTL is frozen, so it is
   not changed (doc/verification.rst, k-induction proofs).
-- The clock tree and route stages still repair on estimates with both corners
-  loaded. The ECO and trim stages, which decide the final timing, read one
-  corner.
-- The ECO stage keeps 10 ps of setup and 15 ps of hold margin, which the
-  second full route needed. With the untouched wires in place a smaller hold
-  margin would save hold cells. It was not tried.
+- The ECO stage keeps 10 ps of setup and 15 ps of hold margin. A smaller hold
+  margin was not tried.
 - Paths into and out of the SRAMs rest on their typical-only view, so their
   timing, the power and the IR drop are estimates.
 
-Runs and their records are in `runs/`, where the RTL freeze is also declared.
+Release 1.0 is rebuilt from its own commit: `git checkout d981e86`, an empty
+build folder, and one `make` (runs/release_1.0.rst). Runs and their records are
+in `runs/`, where the RTL freeze is also declared.
 
 ## Building
 
@@ -112,7 +139,7 @@ Verilog, KLayout, Python 3 and OpenROAD-flow-scripts' ASAP7 platform in
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the k-induction proofs, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make place` | synthesis, floorplan, scan swap, placement and chain stitching |
 | `make clone` | the register clone stage and its report |
-| `make finish` | clock tree, routing, the ECO stage, the threshold-flavour trim and the final database with GDS |
+| `make finish` | clock tree with its balance and the scan regrouping, routing, the ECO stage, the threshold-flavour trim and the final database with GDS |
 | `make views` | the LEF abstract, Liberty models of `func` and `shift` at SS, TT and FF, and the SDC of each mode and corner with its reference registers written out |
 | `make handoff` | every view of the final layout in `build/handoff`, checked, with a figure table and a manifest (doc/integration.rst) |
 | `make prove` | the k-induction proofs of the latency and the table swap |
