@@ -87,10 +87,9 @@ the build of release 1.1:
    eco: 40 delay cells on scan links, worst hold 15.0 ps
    eco hold: 2695 cells added, 5364 nets touched
 
-The 15 ps margin of the hold half was kept. The timer-agreement record pairs
-the flow's paths with sign-off's within 0.01 ps, which would allow less, but
-the margin also covers the change from placement estimates to routed wires on
-the touched nets, and that was not measured here.
+The 15 ps margin of the hold half was kept in release 1.1. The timer-agreement
+record pairs the flow's paths with sign-off's within 0.01 ps, which allows
+less, and the trial below measured a smaller margin.
 
 Hold cells by stage
 -------------------
@@ -123,3 +122,60 @@ its 8 cells a link for the 300 ps hold uncertainty of that clock:
 the flow loads, and the kit's SRAM flavour, about 24% slower at FF, would add a
 fourth flavour to every stage's libraries, views and hand-off. The breakdown by
 cause is in runs/clock_tree.rst.
+
+Trial: a 5 ps hold margin in the ECO stage
+------------------------------------------
+
+After release 1.1 was cut, the ECO stage's hold half was run again on the same
+route database with ``-hold_margin 5`` for ``repair_timing`` and 5 ps for the
+``func`` pass of the SI-pin repair (``flow/eco_hold.tcl``, two numbers), and the
+trim and final stages and a whole sign-off run followed. The ``shift`` margin
+stayed at 10 ps. Most of the 2,695 cells of the 15 ps margin lifted paths that
+already held by more than 5 ps:
+
+.. code-block:: text
+
+   eco hold after: -9.2 ps at FF
+   eco: 16 delay cells on scan links, worst hold 5.0 ps
+   eco: 7 delay cells on scan links, worst hold 10.0 ps
+   eco hold: 167 cells added, 326 nets touched
+
+The routed hold at FF came out at +10.1 ps, above the 5 ps aimed at, and the
+trim stage moved 2,532 cells a flavour slower towards its 15 ps hold target.
+Sign-off of the trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Trial
+   * - hold cells
+     - 7,814
+     - 5,286
+   * - placed cells
+     - 76,964
+     - 74,436
+   * - cell area (um2)
+     - 10,153.3
+     - 9,895.3
+   * - hold at FF, both modes (ps)
+     - +14.9
+     - +10.1
+   * - setup at SS, ``func`` / ``shift`` (ps)
+     - +30.0 / +80.6
+     - +29.99 / +72.7
+   * - power / standard cells (mW)
+     - 46.90 / 17.94
+     - 46.76 / 17.80
+   * - clock skew / mean arrival (ps)
+     - 58.1 / 361.8
+     - 58.0 / 361.7
+
+Every check of the trial passed but the goals on the mean arrival and the
+standard cells' power, and ``record``, which compared it with release 1.1's
+figures. Its setup at SS is 0.008 ps under the 30.0 ps that release 1.0 and
+1.1 keep, since the trim stage reads 30.1 ps where sign-off reads 29.99 ps. It
+meets the goals on placed cells, cell area and hold cells. The trial is not in
+release 1.1, whose clean build had started from the 15 ps margin. It is the
+first change for the next release, with a trim target a little above 30 ps.

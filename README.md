@@ -106,10 +106,12 @@ Open points:
   attempts to feed the gates earlier did not converge or came slower
   (runs/clock_tree_balance.rst). Listed in `signoff/pending`.
 - 76,964 placed cells and 10,153.3 um2 against 75,000 and 9,900, and 7,814
-  hold cells against 6,000. The clock tree and route stages hold most nets for
-  their setup on estimates and repair little hold, and the `ring_clk` chain
-  keeps 1,513 cells for its 300 ps hold uncertainty (runs/hold_repair.rst).
-  Listed in `signoff/pending`.
+  hold cells against 6,000. Most of the ECO stage's 2,695 hold cells lift paths
+  that already hold by 5 ps to its 15 ps margin. A trial after the release with
+  a 5 ps margin gave 74,436 placed cells, 9,895.3 um2 and 5,286 hold cells,
+  with hold at +10.1 ps at FF and every other check passing, but setup at SS at
+  +29.99 ps; it is the first change for the next release
+  (runs/hold_repair.rst). Listed in `signoff/pending`.
 - 17.94 mW of standard cells against 16.5 mW. The balance cells add clock
   power about as much as the removed hold cells save, and few cells have setup
   to give back at +30 ps (runs/power_recovery.rst). Listed in
@@ -118,8 +120,6 @@ Open points:
   line lies outside the specified widths, but the interface specification keeps
   the output timing of frames that break the rules. The RTL is frozen, so it is
   not changed (doc/verification.rst, k-induction proofs).
-- The ECO stage keeps 10 ps of setup and 15 ps of hold margin. A smaller hold
-  margin was not tried.
 - Paths into and out of the SRAMs rest on their typical-only view, so their
   timing, the power and the IR drop are estimates.
 
