@@ -26,10 +26,15 @@ limit and target of the specification is met, with the margins of release 1.0
 kept (setup +30.0 ps at SS, hold above zero at FF in both modes). Four goals
 of release 1.1 are missed and stand in `signoff/pending` with their figures
 and causes: the mean clock arrival, the placed cells, the cell area and the
-standard cells' power. The clock skew goal is met. The figures below come from
-the sign-off run of the layout of `c5ff4b2`, recorded with `--record`, and the
-release run of that commit is in runs/release_1.1.rst. The RTL is frozen at
-`12b0b60`.
+standard cells' power. The clock skew goal is met. One `make` in a fresh clone
+of `c5ff4b2`, from an empty build folder, built every stage to GDS and the
+hand-off folder, ran the whole sign-off (SIGNOFF OPEN, 28 checks passed,
+`lock` and `record` among them), the project's own checks and their 18
+negative runs, and exited 0. `signoff run --release` then failed on the four
+goal rows of `signoff/pending` alone, and the build changed no tracked file
+(runs/release_1.1.rst). The figures below come from the sign-off run of the
+workspace build of `c5ff4b2`, recorded with `--record`, whose databases, DEF
+and netlist equal the clean build's. The RTL is frozen at `12b0b60`.
 
 Release 1.1 against release 1.0, for the goals of release 1.1:
 
