@@ -44,7 +44,8 @@
       "+test=reset_ring",
       "+test=reset_min",
       "+test=timing_errors",
-      "+test=ring_protocol"
+      "+test=ring_protocol",
+      "+test=single_pair_line"
     ]
   },
   "spec": "doc/plan.rst",

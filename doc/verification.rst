@@ -52,6 +52,12 @@ Runs
      - refusals while a request is outstanding and while a commit is pending,
        the two-pass read, result expiry, words for other nodes, read-back of
        every shadow register, a steep-curve frame
+   * - ``test=single_pair_line``
+     - frames whose last line is a single pair, after 18, 16, 4 and 2-pixel
+       lines and in two-line frames: every output line and the one-pair
+       replay at the fixed latency with their flags, status bit set and
+       cleared, then a legal frame on pass-through or random tables with
+       every pixel and the line register checked
 
 Results
 -------

@@ -2035,6 +2035,61 @@ module itm_tb;
     final_checks();
   endtask
 
+  // the replayed line is the last input line again, so it is one pair wide too
+  task automatic single_pair_frame(input int pairs, input int lines);
+    frame_setup(pairs, lines, pairs + 33 + rand_range(0, 6));
+    frame_random_pixels();
+    frame_pairs[lines - 1] = 1;
+    frame_width = 1;
+    send_frame();
+    wait_drained();
+    expect_timing_error();
+  endtask
+
+  task automatic single_pair_legal(input int pairs, input int lines, input int expect_set);
+    frame_setup(pairs, lines, pairs + 33 + rand_range(0, 6));
+    frame_random_pixels();
+    frame_expect_a = expect_set;
+    send_frame();
+    wait_drained();
+    check_register(REG_STATUS);
+    check_line_register(LANES * pairs, period_low, period_high);
+  endtask
+
+  task automatic test_single_pair_line();
+    power_on();
+    fabric_on = 1'b1;
+    fabric_rate = 30;
+    set_pass(0);
+    single_pair_legal(9, 3, 0);
+
+    // normal width before the single pair
+    single_pair_frame(9, 4);
+    single_pair_legal(9, 4, 0);
+    single_pair_frame(8, 3);
+    single_pair_legal(8, 3, 0);
+    single_pair_frame(9, 2);
+    single_pair_legal(9, 2, 0);
+
+    // short width before the single pair
+    single_pair_frame(2, 4);
+    single_pair_legal(9, 3, 0);
+    single_pair_frame(1, 3);
+    single_pair_legal(8, 3, 0);
+
+    // random tables for the legal frames
+    set_random(1);
+    write_set(1);
+    ring_write(REG_COMMIT, rand32());
+    repeat (20) @(negedge ring_clk);
+    single_pair_legal(9, 3, 1);
+    single_pair_frame(8, 2);
+    single_pair_legal(8, 4, 1);
+    single_pair_frame(2, 2);
+    single_pair_legal(9, 3, 1);
+    final_checks();
+  endtask
+
   task automatic test_ring_protocol();
     ring_word_t word;
     ring_word_t second;
@@ -2307,6 +2362,7 @@ module itm_tb;
       "reset_ring": test_reset_ring();
       "reset_min": test_reset_min();
       "timing_errors": test_timing_errors();
+      "single_pair_line": test_single_pair_line();
       "ring_protocol": test_ring_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
