@@ -93,6 +93,14 @@ A frame that breaks a timing rule keeps its output timing (valid and flags as
 above) and sets ``timing_error``; its output data is undefined. A new
 ``pix_in_sof`` while the replay runs ends the replay at that cycle.
 
+Each output line therefore has as many pairs as the input line that paces it,
+and the replayed line as many as the last input line. In a frame whose lines
+differ in width, the output lines take the widths of the input lines one line
+later. A last line of a single pair, whose pair carries both ``pix_in_eol`` and
+``pix_in_eof``, ends the frame like any other last line: the output line before
+it has one pair, and the replayed line follows with one pair that carries
+``pix_out_eol`` and ``pix_out_eof``.
+
 Fabric bus
 ----------
 

@@ -191,7 +191,9 @@ latency is ``H_m + 16`` cycles. The first line of a frame therefore produces no
 output while it enters. After ``pix_in_eof`` the block replays the last line on
 its own timer. The replayed line starts ``H`` cycles after the first pair of the
 last line, with ``H`` the last measured period of the frame, and lasts
-``W / LANES`` cycles, so the last line leaves with the same latency. With one
+``W / LANES`` cycles, so the last line leaves with the same latency. The pair
+with ``pix_in_eof`` arms the replay even when it also starts the line, so a last
+line of a single pair, which breaks the width rule, is replayed as one pair. With one
 line of 3,840 pixels and 4K120 timing the latency is about 3,720 ns, within the
 budget of one input line plus 32 cycles.
 
