@@ -189,7 +189,7 @@ that build, after its estimate mode had first let it pass.
      - an extra buffer named ``stray_buffer``
      - 76,964 cells, equal to the flow's count
    * - k-induction proofs
-     - five mutated copies of the RTL
+     - six mutated copies of the RTL
      - both proofs and their covers pass
 
 The negative runs depend on names in the current build (chain 3, stage05,
@@ -250,9 +250,12 @@ reset.
      - Output pair c of line m leaves exactly one period of line m plus
        ``D`` cycles after input pair c of line m, and a pair of the last
        line one period of the line before it plus ``D`` cycles after its
-       input. No other output valid occurs, the flags sit on the pairs that
-       the interface specification names, and a reset drops every pair in
-       flight. This is checked in every cycle after the first reset.
+       input. An output line has as many pairs as the next input line, so a
+       single-pair last line leaves one pair in the output line before it
+       and one in the replayed line. No other output valid occurs, the
+       flags sit on the pairs that the interface specification names, and a
+       reset drops every pair in flight. This is checked in every cycle after
+       the first reset.
    * - ``period_measured``
      - The measured period of the ``line`` register equals the period of the
        model.
@@ -281,16 +284,17 @@ The latency proof constrains the pixel input only from the first pair with
 specification (Frames and lines). A frame opens with ``pix_in_sof``, no pair
 arrives between frames, a line has no gap and keeps the width of the first
 line within the width range, a frame has two lines or more, and the vertical
-blanking and the period limit hold. Two rules are weakened. Between two lines
-of a frame one cycle without a pair is enough, where the horizontal blanking
-rule asks for more, and the tolerance of each period around the first period
-of the frame is not assumed. The latency therefore also holds for frames that
-break those two rules, as the interface specification requires. ``rst_n`` is
-free and has no minimum low time, so a reset may start and end anywhere, in
-the middle of a frame included. Whatever arrives after a reset and before the
-next ``pix_in_sof``, such as the rest of a cut frame, is free. The model takes
-a port sample in each cycle in which the synchronized reset is low, as the
-input register does.
+blanking and the period limit hold. Three rules are weakened. Between two
+lines of a frame one cycle without a pair is enough, where the horizontal
+blanking rule asks for more, the tolerance of each period around the first
+period of the frame is not assumed, and the last line of a frame may be a
+single pair after lines of any width in the range. The latency therefore also
+holds for frames that break those three rules, as the interface specification
+requires. ``rst_n`` is free and has no minimum low time, so a reset may
+start and end anywhere, in the middle of a frame included. Whatever arrives
+after a reset and before the next ``pix_in_sof``, such as the rest of a cut
+frame, is free. The model takes a port sample in each cycle in which the
+synchronized reset is low, as the input register does.
 
 The swap proof assumes functional mode (``scan_en`` low) and nothing else. The
 compute reset, the pixel flags at the frame timing and the ring request at
@@ -302,18 +306,18 @@ the properties. In the latency proof they tie the registers of the frame
 timing to the model one cycle behind the port: the framing flags, the cycle
 counter (restarted by the replay and saturating), the replay mark and state,
 the index of the last pair and every stage of the valid and flag delay lines.
-They also keep the model consistent with itself (widths and blanking). In the
-swap proof they tie the pending flag and the registered copy of the reset to
-the model.
+They also keep the model consistent with itself (widths, the single pair of a
+last line included, and blanking). In the swap proof they tie the pending
+flag and the registered copy of the reset to the model.
 
 Results
 ~~~~~~~
 
-Figures from ``make prove`` on the RTL of commit ``309ec32``, which is
-unchanged since the freeze. ``make prove`` runs both proofs and their covers
-and took 3 min 10 s in all. It fails unless each run reports PASS, so an
-undecided inductive step (sby UNKNOWN), an unreached cover or a run that
-reaches its time limit fails it.
+Figures from ``make prove`` on the RTL of commit ``37b242f``, in which the
+frame end arms the replay ahead of a line start. ``make prove`` runs both
+proofs and their covers and took 3 min 21 s in all. It fails unless each run reports
+PASS, so an undecided inductive step (sby UNKNOWN), an unreached cover or a
+run that reaches its time limit fails it.
 
 .. list-table::
    :header-rows: 1
@@ -326,19 +330,21 @@ reaches its time limit fails it.
    * - latency
      - 44 cycles
      - 16 cycles
-     - 91 s
+     - 127 s
      - PASS
    * - swap
      - 16 steps (8 cycles)
      - 5 steps
-     - 27 s
+     - 31 s
      - PASS
 
-The latency base case runs from a reset at power-up through the whole
-smallest frame that the assumptions allow, up to the last pair of its
-replayed line (cycle 42). A mutant whose outputs go wrong in such a frame
-therefore fails with a counterexample rather than an undecided induction. The
-induction length of the latency proof is that of the pixel pipeline.
+The latency base case runs from a reset at power-up through the smallest
+frame of two full lines that the assumptions allow, up to the last pair of
+its replayed line (cycle 42). A frame whose last line is a single pair is
+shorter, and its replayed pair leaves in cycle 35. A mutant whose outputs go
+wrong in such frames therefore fails with a counterexample rather than an
+undecided induction. The induction length of the latency proof is that of the
+pixel pipeline.
 
 The covers show that the checked cases are reachable under the assumptions.
 Steps are cycles in the latency proof and half cycles in the swap proof.
@@ -354,17 +360,26 @@ Steps are cycles in the latency proof and half cycles in the swap proof.
        rest still arrived
      - 29
    * - last pair of a replayed line
-     - 42
+     - 35
+   * - replayed line of a single pair, with no output pair in the cycle
+       before
+     - 35
    * - frame start after a whole frame has left, with no reset between
-     - 60
+     - 53
    * - swap that changes the active bank
      - 9
 
 ``make prove-negative`` runs each proof on a mutated copy of the RTL, which
-must fail with a counterexample, in 45 s for all five. The same runs are the
+must fail with a counterexample, in 64 s for all six. The same runs are the
 ``formal_proofs`` case of ``tests/own/negative.py``. The replay mutant fails
 first on the invariant that ties the replay state, in the cycle in which the
-extra pair enters the pipeline.
+extra pair enters the pipeline. The ``release_1_1_single_pair`` mutant puts
+back the ``replay_armed`` priority of release 1.1, and the run stops with an
+error unless the mutated file has the sha256 that
+``eco/release_1.1_rtl.sha256`` gives for it. Its counterexample is a frame of
+one eight-pair line and a single-pair last line (``pix_in_eof`` in cycle 10),
+and ``replay_armed`` stays low in the cycle after the frame timing takes that
+pair.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +402,10 @@ extra pair enters the pipeline.
    * - ``partial_copy``
      - the upper 16 gain words not taken at a swap in ``itm_table_bank``
      - ``swap_takes_shadow``, step 9
+   * - ``release_1_1_single_pair``
+     - ``itm_frame_timing`` of release 1.1, in which a line start clears
+       ``replay_armed`` ahead of the frame end that sets it
+     - ``replay_armed_follows``, cycle 12
 
 Not proved
 ~~~~~~~~~~
@@ -395,13 +414,11 @@ The proofs cover ``LANES = 2`` only and the RTL, not the netlists. They say
 nothing about pixel data or the arithmetic of the lanes, and nothing about
 ``timing_error``, the status register or the read-back. The output timing of
 frames that break the other timing rules is not proved, although the
-interface specification keeps it, and one such frame does lose it. When the
-last line of a frame has a single pair, the line start takes priority over the
-end of the frame, the replay is never armed and the last output line is
-missing. Lines with no cycle between them fail the inductive step on the
-replay state and are left out. A ``pix_in_sof`` that ends a running replay is
-excluded by the vertical blanking rule. The ring node, its refusal of table
-writes while a commit is pending and the clock-domain crossing of its request
-are outside the swap proof. So is the pass-through load of the shadow bank,
-which needs the minimum reset length. Scan mode and the clock-gate cell itself
-are not proved, because the model stands in for the cell.
+interface specification keeps it. Lines with no cycle between them fail the
+inductive step on the replay state and are left out. A ``pix_in_sof`` that
+ends a running replay is excluded by the vertical blanking rule. The ring
+node, its refusal of table writes while a commit is pending and the
+clock-domain crossing of its request are outside the swap proof. So is the
+pass-through load of the shadow bank, which needs the minimum reset length.
+Scan mode and the clock-gate cell itself are not proved, because the model
+stands in for the cell.

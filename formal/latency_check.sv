@@ -83,6 +83,7 @@ module latency_check (
 
     logic        line_start;
     logic        line_end;
+    logic        single_pair_end;
     logic        first_now;
     logic        second_now;
     logic [17:0] age_now;
@@ -92,6 +93,7 @@ module latency_check (
 
     assign line_start = valid && (pix_in_sof || (in_frame && !in_line));
     assign line_end = valid && (in_line || line_start) && (pix_in_eol || pix_in_eof);
+    assign single_pair_end = line_start && !pix_in_sof && pix_in_eof;
     assign first_now = line_start ? pix_in_sof : first_line;
     assign second_now = line_start ? (!pix_in_sof && first_line) : second_line;
     assign age_now = line_start ? '0 : age;
@@ -152,7 +154,7 @@ module latency_check (
                 width_range: assume (age_now >= 18'(LAST_COLUMN_MIN) && age_now <= 18'(LAST_COLUMN_MAX));
             end
             if (valid && (in_line || line_start) && !first_now) begin
-                width_kept: assume ((pix_in_eol || pix_in_eof) == (age_now == frame_last_column));
+                width_kept: assume (((pix_in_eol || pix_in_eof) == (age_now == frame_last_column)) || single_pair_end);
             end
             if (line_end && pix_in_eof) begin
                 two_lines_at_least: assume (!first_now);
@@ -170,6 +172,8 @@ module latency_check (
     // expected output
     // pair c of line m leaves one period of line m plus D after it entered, and a pair of the last line one
     // period of the line before it plus D after it entered
+    // a single-pair last line cuts the output line before it to one pair
+    logic [17:0] output_last_column_now;
     logic        previous_window;
     logic        replay_window;
     logic [17:0] replay_column;
@@ -178,13 +182,15 @@ module latency_check (
     logic        expected_eol_now;
     logic        expected_eof_now;
 
-    assign previous_window = !first_now && (age_now <= previous_last_column_now);
+    assign output_last_column_now = (current_last_column_now < previous_last_column_now) ? current_last_column_now
+                                                                                          : previous_last_column_now;
+    assign previous_window = !first_now && (age_now <= output_last_column_now);
     assign replay_column = age_now - 18'(period_now);
     assign replay_window = last_line && (age_now >= 18'(period_now))
                            && (replay_column <= current_last_column_now);
     assign expected_valid_now = sample && started && !first_now && (previous_window || replay_window);
     assign expected_sof_now = expected_valid_now && previous_window && second_now && (age_now == '0);
-    assign expected_eol_now = expected_valid_now && (previous_window ? (age_now == previous_last_column_now)
+    assign expected_eol_now = expected_valid_now && (previous_window ? (age_now == output_last_column_now)
                                                                     : (replay_column == current_last_column_now));
     assign expected_eof_now = expected_valid_now && !previous_window && (replay_column == current_last_column_now);
 
@@ -240,10 +246,9 @@ module latency_check (
             if (in_line && !first_line) begin
                 column_in_width: assert (age <= frame_last_column);
             end
-            if (started && !in_line) begin
-                current_width: assert (current_last_column == frame_last_column);
-            end
             if (started && !(first_line && in_line)) begin
+                current_width: assert ((current_last_column == frame_last_column)
+                                       || (last_line && (current_last_column == '0)));
                 frame_width: assert (frame_last_column >= 18'(LAST_COLUMN_MIN)
                                      && frame_last_column <= 18'(LAST_COLUMN_MAX));
             end
@@ -335,6 +340,7 @@ module latency_check (
     logic cut_frame = 1'b0;
     logic rest_of_cut_frame = 1'b0;
     logic frame_left = 1'b0;
+    logic output_before = 1'b0;
 
     always_ff @(posedge clk) begin
         if (checking && reset && in_frame) begin
@@ -348,6 +354,7 @@ module latency_check (
         end else if (checking && pix_out_eof) begin
             frame_left <= 1'b1;
         end
+        output_before <= pix_out_valid;
     end
 
     always_comb begin
@@ -356,6 +363,7 @@ module latency_check (
             replayed_line: cover (pix_out_eof);
             output_after_cut: cover (rest_of_cut_frame && pix_out_sof);
             next_frame_start: cover (frame_left && dut.frame_start);
+            single_pair_replay: cover (pix_out_eof && !output_before);
         end
     end
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import shutil
 import sys
 import time
@@ -7,32 +8,58 @@ from pathlib import Path
 
 from prove import ROOT, ProofError, run_proof
 
-# name, proof, file, original text, mutated text, assertion that must fail
+# replay_armed priority with the fix and in release 1.1
+FRAME_END_FIRST = ("if (frame_end && !current_first) begin\n"
+                   "                replay_armed <= 1'b1;\n"
+                   "            end else if (line_start || replay_begin) begin\n"
+                   "                replay_armed <= 1'b0;")
+LINE_START_FIRST = ("if (line_start || replay_begin) begin\n"
+                    "                replay_armed <= 1'b0;\n"
+                    "            end else if (frame_end && !current_first) begin\n"
+                    "                replay_armed <= 1'b1;")
+
+# name, proof, file, original text, mutated text, assertion that must fail, list of sha256 that the mutated
+# file must match
 MUTANTS = [
     ("latency_off_by_one", "latency", "rtl/itm_frame_timing.sv",
      "assign pixel_valid = valid_tap[CENTER_DELAY];",
      "assign pixel_valid = valid_tap[CENTER_DELAY + 1];",
-     "output_valid"),
+     "output_valid", None),
     ("replay_one_pair_long", "latency", "rtl/itm_frame_timing.sv",
      "(count == last_index));",
      "(count == last_index + 16'd1));",
-     "replay_valid_follows"),
+     "replay_valid_follows", None),
     ("swap_without_commit", "swap", "rtl/itm_shadow_bank.sv",
      "assign swap = frame_start & pending_level;",
      "assign swap = frame_start;",
-     "active_steady"),
+     "active_steady", None),
     ("swap_mid_frame", "swap", "rtl/itm_shadow_bank.sv",
      "assign swap = frame_start & pending_level;",
      "assign swap = pending_level;",
-     "active_steady"),
+     "active_steady", None),
     ("partial_copy", "swap", "rtl/itm_table_bank.sv",
      "gain <= shadow_gain;",
      "gain <= {gain[32*12-1:16*12], shadow_gain[16*12-1:0]};",
-     "swap_takes_shadow"),
+     "swap_takes_shadow", None),
+    ("release_1_1_single_pair", "latency", "rtl/itm_frame_timing.sv",
+     FRAME_END_FIRST,
+     LINE_START_FIRST,
+     "replay_armed_follows", "eco/release_1.1_rtl.sha256"),
 ]
 
 
-def make_copy(root, folder, file, original, mutated):
+def listed_sha256(root, listing, file):
+    path = root / listing
+    if not path.is_file():
+        raise ProofError(f"missing {path}")
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[1].lstrip("*") == file:
+            return fields[0].lower()
+    raise ProofError(f"{listing} lists no sha256 for {file}")
+
+
+def make_copy(root, folder, file, original, mutated, listing):
     shutil.rmtree(folder, ignore_errors=True)
     for part in ("rtl", "formal"):
         source = root / part
@@ -48,11 +75,17 @@ def make_copy(root, folder, file, original, mutated):
         raise ProofError(f"'{original}' occurs {count} times in {file}")
     target.write_text(text.replace(original, mutated))
 
+    if listing:
+        expected = listed_sha256(root, listing, file)
+        actual = hashlib.sha256(target.read_bytes()).hexdigest()
+        if actual != expected:
+            raise ProofError(f"mutated {file} has sha256 {actual}, {listing} gives {expected}")
+
 
 def run_mutant(root, work, mutant, jobs):
-    name, proof, file, original, mutated, expected = mutant
+    name, proof, file, original, mutated, expected, listing = mutant
     folder = work / name
-    make_copy(root, folder, file, original, mutated)
+    make_copy(root, folder, file, original, mutated, listing)
     report = run_proof(folder, proof, "prove", folder, jobs)
     if report["status"] != "FAIL":
         raise ProofError(f"{proof} proof gave {report['done_line']} on the mutant, see {report['log']}")
