@@ -553,3 +553,51 @@ load, and clock cells are never moved. A faster swap that pulls the worst setup
 below where the stage found it (or below the target, where it started above)
 is undone. The swaps are listed in ``build/itm/trim/swaps.tsv`` and made on
 the ECO database in a session of its own.
+
+Functional ECO
+--------------
+
+Release 1.2 changes one register of the RTL, ``replay_armed`` in
+``itm_frame_timing``, so that the pair with ``pix_in_eof`` arms the replay even
+when it also starts its line (Latency). The change is made as an ECO on the
+routed and signed-off layout of release 1.1, which keeps its placement, clock
+tree, pins, outline and margins.
+
+The layout is still built from release 1.1's RTL. The build copies ``rtl/`` to
+``build/itm/base_rtl``, applies ``eco/release_1.1_rtl.patch``, which turns the
+new ``itm_frame_timing`` back into release 1.1's, and checks every file of the
+copy against the hashes of release 1.1's RTL in ``eco/release_1.1_rtl.sha256``.
+The stages from ``synth`` to ``final`` read that copy and rebuild release 1.1's
+final database exactly. The new RTL goes through the same synthesis script
+into ``build/itm/resynth``, and that netlist is the one that sign-off proves the
+final netlist against.
+
+The change to the netlist is derived from the two versions of
+``itm_frame_timing``. ``eco/logic_diff.tcl`` takes each through the generic
+steps of synthesis, pairs their registers and named wires, and proves each
+pair equal. The one point left unproven is the next state of
+``replay_armed``, and the ``patch`` stage stops if the difference is anything
+else. With ``set`` for ``frame_end && !current_first`` and ``clear`` for
+``line_start || replay_begin``, the next state was ``!clear && (set || armed)``
+and is now ``set || (!clear && armed)``, which equals the old next state or'ed
+with ``set``. The old netlist already forms ``set`` as input A2 of the OA211
+that drives the flop's D pin. The ECO therefore adds one OR2 between that gate
+and D and removes nothing.
+
+=============  ====================================================================
+Stage          Steps
+=============  ====================================================================
+``patch``      fill removed from release 1.1's final database, the OR2 created and
+               connected, placed at the flop and legalized with every other cell
+               locked, and only the three nets whose pins changed routed again
+               (global route incremental, detailed route)
+``patched``    antenna check, fill, GDS and extraction, as the ``final`` stage does
+=============  ====================================================================
+
+The new cell needs no timing repair, since the paths through it keep more
+slack than the block's worst (runs/eco_functional.rst). The sign-off
+configuration has a ``[frozen]`` table with release 1.1's final database as
+its start, which holds placement, pins, pin order, outline and clock tree
+unchanged. The next full build of the layout starts from the new RTL. The
+base copy, ``eco/`` and the two ECO stages are then no longer needed, and the
+``[frozen]`` table leaves the configuration.

@@ -1,8 +1,11 @@
 source flow/lib/common.tcl
 source flow/lib/modes.tcl
-set dir [stage_dir final]
+# the functional ECO finishes its routed database the same way, from stage patch into stage patched
+set from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "trim"}]
+set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "final"}]
+set dir [stage_dir $stage]
 set ::clock_tree_built 1
-open_stage trim
+open_stage $from
 
 # antenna rules on the final routing
 check_antennas -report_file $dir/antenna.rpt
@@ -16,7 +19,7 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-save_stage final
+save_stage $stage
 write_def $dir/itm.def
 exec klayout -zz -r flow/lib/gds.py -rd layout_def=$dir/itm.def -rd gds=$dir/itm.gds \
     -rd platform=$platform -rd cell_gds=[join $gds_files ,] >@ stdout 2>@ stderr
@@ -28,7 +31,7 @@ write_spef $dir/itm.spef
 
 # Read for each corner: read once, the fast corner's hold came out up to 7 ps short of sign-off's.
 foreach corner {ss ff} { read_spef -corner $corner $dir/itm.spef }
-report_stage final
+report_stage $stage
 
 # the shift mode's worst slacks on the same parasitics
 read_shift_sdc

@@ -12,12 +12,13 @@ if {$mode ni {func shift}} { error "VIEW_MODE must be func or shift, not $mode" 
 set mode_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
 set model [expr {$mode eq "func" ? "itm_$corner" : "itm_${mode}_$corner"}]
 set dir [stage_dir views]
+set layout $build/[expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
 
-read_db $build/final/itm.odb
+read_db $layout/itm.odb
 
 # sequential Liberty without the clock gates' shift condition, as in flow/lib/corner.tcl
 foreach lib [timed_libs $corner] { read_liberty $lib }
-set spef $build/final/itm.spef
+set spef $layout/itm.spef
 
 # The mode's SDC after the tree, without set_driving_cell: a driving cell on the
 # clock port would be counted into every arc of the model, and the model's own
@@ -72,7 +73,7 @@ if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff} $tex
 }
 proc digest {path} { return [string range [lindex [exec sha256sum $path] 0] 0 11] }
 set header [list \
-    "# $mode mode of itm, from $mode_sdc (sha256 [digest $mode_sdc]) on the final layout $build/final/itm.odb (sha256 [digest $build/final/itm.odb])" \
+    "# $mode mode of itm, from $mode_sdc (sha256 [digest $mode_sdc]) on the final layout $layout/itm.odb (sha256 [digest $layout/itm.odb])" \
     "# reference pins chosen by the [string toupper $corner] corner alone, on $spef: the register nearest the mean clock arrival at [string toupper $corner]" \
     "# clocks propagated, times in ps and loads in fF as in the ASAP7 Liberty; reads without /opt/signoff/sdc.tcl"]
 set resolved $dir/itm_${mode}_$corner.sdc

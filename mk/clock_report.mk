@@ -4,7 +4,7 @@
 clock-report:
 	@mkdir -p $(B)/reports
 	for corner in ss ff; do \
-		CLOCK_DB=$(B)/final/itm.odb CLOCK_SPEF=$(B)/final/itm.spef CLOCK_CORNER=$$corner \
+		CLOCK_DB=$(F)/itm.odb CLOCK_SPEF=$(F)/itm.spef CLOCK_CORNER=$$corner \
 		CLOCK_REPORT=$(B)/reports/clock_tree_$$corner.txt \
 			timeout 1800 $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(B)/reports/clock_tree_$$corner.log; \
 	done
@@ -17,7 +17,7 @@ hold-report:
 
 cell-kinds:
 	@mkdir -p $(B)/reports
-	KINDS_DB=$(B)/final/itm.odb KINDS_FIGURES=$(B)/final/figures.tcl KINDS_REPORT=$(B)/reports/cell_kinds.txt \
+	KINDS_DB=$(F)/itm.odb KINDS_FIGURES=$(F)/figures.tcl KINDS_REPORT=$(B)/reports/cell_kinds.txt \
 		timeout 600 $(OPENROAD) scripts/cell_kinds.tcl 2>&1 | tee $(B)/reports/cell_kinds.log
 
 clock-reports: clock-report hold-report cell-kinds

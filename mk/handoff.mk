@@ -8,16 +8,16 @@ HANDOFF_FILES := itm.gds itm.lef itm.v itm_pg.v itm.spef \
 
 .PHONY: handoff
 
-handoff: $(B)/final/itm.odb $(B)/views/itm.lef
+handoff: $(F)/itm.odb $(B)/views/itm.lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(B)/final/itm.gds $(B)/final/itm.v $(B)/final/itm.spef $(B)/views/itm.lef $(B)/views/itm_pg.v $(HANDOFF)/
+	cp $(F)/itm.gds $(F)/itm.v $(F)/itm.spef $(B)/views/itm.lef $(B)/views/itm_pg.v $(HANDOFF)/
 	cp $(B)/cts/scan_chains.txt $(HANDOFF)/itm_scan_chains.txt
 	for corner in ss tt ff; do \
 		cp $(B)/views/itm_$$corner.lib $(HANDOFF)/itm_func_$$corner.lib; \
 		cp $(B)/views/itm_shift_$$corner.lib $(B)/views/itm_func_$$corner.sdc $(B)/views/itm_shift_$$corner.sdc $(HANDOFF)/; \
 	done
-	python3 scripts/views_check.py --netlist $(HANDOFF)/itm.v --def $(B)/final/itm.def --lef $(HANDOFF)/itm.lef \
+	python3 scripts/views_check.py --netlist $(HANDOFF)/itm.v --def $(F)/itm.def --lef $(HANDOFF)/itm.lef \
 		$(foreach corner,ss tt ff,--$(corner) $(HANDOFF)/itm_func_$(corner).lib --shift-$(corner) $(HANDOFF)/itm_shift_$(corner).lib) \
 		--func-source constraints/itm_func.sdc --func-sdc $(foreach corner,ss tt ff,$(HANDOFF)/itm_func_$(corner).sdc) \
 		--shift-source constraints/itm_shift.sdc --shift-sdc $(foreach corner,ss tt ff,$(HANDOFF)/itm_shift_$(corner).sdc) \

@@ -1,21 +1,21 @@
 RECORDS_SIGNOFF ?= build/signoff/itm
 RECORDS_DIR = $(B)/reports
 
-.PHONY: records clone-record stage-record paths-record worst-record slack-record
+.PHONY: records clone-record stage-record paths-record worst-record slack-record eco-record
 
 # The records read a finished build and sign-off run and never start a flow stage, so that a table
 # can be taken again without rebuilding; each script fails on a missing input.
-records: clone-record stage-record worst-record slack-record
+records: clone-record stage-record worst-record slack-record eco-record
 
 clone-record:
 	@mkdir -p $(RECORDS_DIR)
-	CLONE_FINAL_DB=$(B)/final/itm.odb CLONE_FINAL_SPEF=$(B)/final/itm.spef CLONE_LIST=$(B)/clone/clones.tsv \
+	CLONE_FINAL_DB=$(F)/itm.odb CLONE_FINAL_SPEF=$(F)/itm.spef CLONE_LIST=$(B)/clone/clones.tsv \
 		CLONE_REPORT=$(B)/clone/clone_report.txt CLONE_FINAL_REPORT=$(RECORDS_DIR)/clone_final.txt \
 		$(OPENROAD) scripts/clone_final.tcl 2>&1 | tee $(RECORDS_DIR)/clone_final.log
 
 stage-record:
 	@mkdir -p $(RECORDS_DIR)
-	STAGE_DB=$(B)/final/itm.odb STAGE_SPEF=$(B)/final/itm.spef STAGE_REPORT=$(RECORDS_DIR)/stage_report.txt \
+	STAGE_DB=$(F)/itm.odb STAGE_SPEF=$(F)/itm.spef STAGE_REPORT=$(RECORDS_DIR)/stage_report.txt \
 		$(OPENROAD) scripts/stage_report.tcl 2>&1 | tee $(RECORDS_DIR)/stage_report.log
 
 # one session for each mode and corner, as sign-off times them
@@ -23,7 +23,7 @@ paths-record:
 	@mkdir -p $(RECORDS_DIR)/paths
 	for mode in func shift; do \
 		for corner in ss ff; do \
-			PATHS_DB=$(B)/final/itm.odb PATHS_SPEF=$(B)/final/itm.spef PATHS_DIR=$(RECORDS_DIR)/paths \
+			PATHS_DB=$(F)/itm.odb PATHS_SPEF=$(F)/itm.spef PATHS_DIR=$(RECORDS_DIR)/paths \
 				PATHS_MODE=$$mode PATHS_CORNERS=$$corner $(OPENROAD) scripts/flow_paths.tcl 2>&1 \
 				| tee $(RECORDS_DIR)/paths/paths_$${mode}_$$corner.log; \
 		done; \
@@ -36,3 +36,11 @@ worst-record: paths-record
 slack-record: paths-record
 	python3 scripts/slack_compare.py --signoff $(RECORDS_SIGNOFF) --flow $(RECORDS_DIR)/paths \
 		--out $(RECORDS_DIR)/slack_compare.txt
+
+# setup at SS and hold at FF through each cell of the functional ECO, and the routing of every other net
+eco-record:
+	@mkdir -p $(RECORDS_DIR)
+	for corner in ss ff; do \
+		ECO_DB=$(F)/itm.odb ECO_SPEF=$(F)/itm.spef ECO_CORNER=$$corner ECO_REPORT=$(RECORDS_DIR)/eco_paths_$$corner.txt \
+			$(OPENROAD) scripts/eco_paths.tcl 2>&1 | tee $(RECORDS_DIR)/eco_paths_$$corner.log; \
+	done

@@ -20,6 +20,7 @@ DELAY_COUNT = 4
 SPREAD_LIMIT_PS = 250.0
 SLVT_LIMIT_PCT = 35.0
 ROUTE_CHANGED_PCT = "0.5"
+FINAL = "final"
 
 # scratch session that puts delay cells ahead of the worst D pin of one stage
 SLOW_STAGE_TCL = r"""
@@ -62,6 +63,7 @@ puts [format "SLOWED %s %.1f %.1f" [verilog_name $target] $before $after]
 
 class Miss(Exception):
     pass
+
 
 
 def need(*paths):
@@ -334,8 +336,8 @@ def floorplan_check(build, work, environment, timeout):
 def views_check(build, work, environment, timeout):
     views = build / "views"
     files = {name: views / name for name in ("itm.lef", "itm_ss.lib", "itm_tt.lib", "itm_ff.lib")}
-    netlist = build / "final" / "itm.v"
-    def_file = build / "final" / "itm.def"
+    netlist = build / FINAL / "itm.v"
+    def_file = build / FINAL / "itm.def"
     shift = {corner: views / f"itm_shift_{corner}.lib" for corner in ("ss", "tt", "ff")}
     written = {(mode, corner): views / f"itm_{mode}_{corner}.sdc"
                for mode in ("func", "shift") for corner in ("ss", "tt", "ff")}
@@ -368,8 +370,8 @@ def views_check(build, work, environment, timeout):
 
 def views_sdc(build, work, environment, timeout):
     views = build / "views"
-    netlist = build / "final" / "itm.v"
-    def_file = build / "final" / "itm.def"
+    netlist = build / FINAL / "itm.v"
+    def_file = build / FINAL / "itm.def"
     models = {f"--{corner}": views / f"itm_{corner}.lib" for corner in ("ss", "tt", "ff")}
     models.update({f"--shift-{corner}": views / f"itm_shift_{corner}.lib" for corner in ("ss", "tt", "ff")})
     written = {(mode, corner): views / f"itm_{mode}_{corner}.sdc"
@@ -412,9 +414,9 @@ def handoff_figures(build, work, environment, timeout):
     need(handoff / "itm.gds", report, chains, build / "views" / "itm_func_ss_figures.txt")
     # the report of another layout: the final GDS digest changed by one digit
     text = report.read_text()
-    match = re.search(r'"[^"]*final/itm\.gds":\s*"([0-9a-f]{64})"', text)
+    match = re.search(r'"[^"]*' + FINAL + r'/itm\.gds":\s*"([0-9a-f]{64})"', text)
     if not match:
-        raise Miss(f"no final/itm.gds digest in {report}")
+        raise Miss(f"no {FINAL}/itm.gds digest in {report}")
     digest = match.group(1)
     wrong = ("1" if digest[0] != "1" else "2") + digest[1:]
     bad_report = work / "report.json"
@@ -476,8 +478,8 @@ def route_diff(build, work, environment, timeout):
 
 
 def clone_final(build, work, environment, timeout):
-    database = build / "final" / "itm.odb"
-    spef = build / "final" / "itm.spef"
+    database = build / FINAL / "itm.odb"
+    spef = build / FINAL / "itm.spef"
     listing = build / "clone" / "clones.tsv"
     stage_report = build / "clone" / "clone_report.txt"
     need(database, spef, listing, stage_report)
@@ -514,8 +516,8 @@ def clone_final(build, work, environment, timeout):
 
 
 def flow_paths(build, work, environment, timeout):
-    database = build / "final" / "itm.odb"
-    spef = build / "final" / "itm.spef"
+    database = build / FINAL / "itm.odb"
+    spef = build / FINAL / "itm.spef"
     need(database, spef)
     text = spef.read_bytes()
     first = text.find(b"\n*D_NET ")
@@ -612,8 +614,8 @@ def worst_paths(build, work, environment, timeout):
 
 
 def clock_tree_report(build, work, environment, timeout):
-    database = build / "final" / "itm.odb"
-    spef = build / "final" / "itm.spef"
+    database = build / FINAL / "itm.odb"
+    spef = build / FINAL / "itm.spef"
     need(database, spef)
 
     # the extracted parasitics without the register leaves of the ungated trunk
@@ -651,8 +653,8 @@ def clock_tree_report(build, work, environment, timeout):
 
 
 def hold_buffers(build, work, environment, timeout):
-    database = build / "final" / "itm.odb"
-    spef = build / "final" / "itm.spef"
+    database = build / FINAL / "itm.odb"
+    spef = build / FINAL / "itm.spef"
     chain_file = build / "cts" / "scan_chains.txt"
     need(database, spef, chain_file)
     _, chains = read_chains(chain_file)
@@ -716,8 +718,8 @@ puts "BROKEN [verilog_name [$target getName]] [verilog_name [$logic getName]]"
 
 
 def cell_kinds(build, work, environment, timeout):
-    database = build / "final" / "itm.odb"
-    figures = build / "final" / "figures.tcl"
+    database = build / FINAL / "itm.odb"
+    figures = build / FINAL / "figures.tcl"
     need(database, figures)
 
     # one placed buffer under a name that no step of the flow gives
@@ -747,6 +749,40 @@ puts "STRAY [$inst getName]"
     if failure[-1] != "CELL KINDS FAIL: 1 cells fall in no kind, first {stray_buffer (BUFx2_ASAP7_75t_R)}":
         raise Miss(f"failed, but not on the stray buffer alone: {failure[-1]}")
     return "a placed BUFx2 named stray_buffer"
+
+
+def functional_patch(build, work, environment, timeout):
+    difference = build / "patch" / "logic_diff.txt"
+    need(difference)
+    # the logic difference of another register, which the patch does not make
+    text = difference.read_text()
+    if not re.search(r"\\replay_armed_gold", text):
+        raise Miss(f"no replay_armed point in {difference}")
+    (work / "patch").mkdir()
+    (work / "patch" / "logic_diff.txt").write_text(text.replace("replay_armed_", "replay_valid_"))
+
+    check = dict(environment, BUILD_DIR=str(work))
+    status, lines = run(OPENROAD + ["flow/eco_function.tcl"], work / "check.log", timeout, check)
+    failure = [line for line in lines if "eco: the logic difference is not the next state of replay_armed alone" in line]
+    if status == 0 or not failure:
+        raise Miss(f"no logic difference error, exit {status}: {last_line(lines)}")
+    if (work / "patch" / "itm.odb").exists():
+        raise Miss("a patched database was written")
+    return "a logic difference in replay_valid"
+
+
+def eco_paths(build, work, environment, timeout):
+    database = build / FINAL / "itm.odb"
+    spef = build / FINAL / "itm.spef"
+    need(database, spef)
+    # a cell of the ECO that is not in the layout
+    check = dict(environment, ECO_DB=str(database), ECO_SPEF=str(spef), ECO_CORNER="ss",
+                 ECO_CELLS="eco_replay_armed eco_missing_cell", ECO_REPORT=str(work / "eco_paths.txt"))
+    status, lines = run(OPENROAD + ["scripts/eco_paths.tcl"], work / "check.log", timeout, check)
+    failure = [line for line in lines if line.startswith("ECO PATHS FAIL: no cell eco_missing_cell")]
+    if status == 0 or not failure:
+        raise Miss(f"no ECO PATHS FAIL line for the missing cell, exit {status}: {last_line(lines)}")
+    return "an ECO cell that is not in the layout"
 
 
 def formal_proofs(build, work, environment, timeout):
@@ -785,6 +821,8 @@ CHECKS = [
     ("cell_kinds", cell_kinds, 300),
     ("route_diff", route_diff, 300),
     ("handoff_figures", handoff_figures, 300),
+    ("functional_patch", functional_patch, 300),
+    ("eco_paths", eco_paths, 600),
 ]
 
 
@@ -792,7 +830,11 @@ def main():
     parser = argparse.ArgumentParser(description="each project check on a bad input derived from a build")
     parser.add_argument("--build", default="build/itm")
     parser.add_argument("--work", default="build/own_negative")
+    parser.add_argument("--final", default="final", help="stage folder of the final layout")
     arguments = parser.parse_args()
+
+    global FINAL
+    FINAL = arguments.final
 
     build = Path(arguments.build).resolve()
     work = Path(arguments.work).resolve()
