@@ -578,18 +578,21 @@ steps of synthesis, pairs their registers and named wires, and proves each
 pair equal. The one point left unproven is the next state of
 ``replay_armed``, and the ``patch`` stage stops if the difference is anything
 else. With ``set`` for ``frame_end && !current_first`` and ``clear`` for
-``line_start || replay_begin``, the next state was ``!clear && (set || armed)``
-and is now ``set || (!clear && armed)``, which equals the old next state or'ed
-with ``set``. The old netlist already forms ``set`` as input A2 of the OA211
-that drives the flop's D pin. The ECO therefore adds one OR2 between that gate
-and D and removes nothing.
+``line_start || replay_begin``, the next state was
+``!reset && !clear && (set || armed)`` and is now
+``!reset && (set || (!clear && armed))``, which equals the old next state
+or'ed with ``set && !reset``. The old netlist already forms ``set`` as input
+A2 of the OA211 that drives the flop's D pin, and ``!reset`` is the true
+output of the reset synchronizer's last stage, which its buffer tree carries
+behind an inverter. The ECO therefore adds one AO21 between that gate and D
+and removes nothing.
 
 =============  ====================================================================
 Stage          Steps
 =============  ====================================================================
-``patch``      fill removed from release 1.1's final database, the OR2 created and
+``patch``      fill removed from release 1.1's final database, the AO21 created and
                connected, placed at the flop and legalized with every other cell
-               locked, and only the three nets whose pins changed routed again
+               locked, and only the four nets whose pins changed routed again
                (global route incremental, detailed route)
 ``patched``    antenna check, fill, GDS and extraction, as the ``final`` stage does
 =============  ====================================================================

@@ -19,9 +19,10 @@ check_placement -verbose
 global_route -start_incremental
 set before [snapshot]
 
-# The frame end now wins over a line start. The new next state, set | (!clear & armed), equals the
-# old one, !clear & (set | armed), or'ed with set, so one OR gate ahead of D makes the change. set is
-# frame_end & !current_first, which the old netlist forms as input A2 of the OA211 that drives D.
+# The frame end now wins over a line start. The old next state, !reset & !clear & (set | armed), or'ed
+# with set & !reset gives the new one, !reset & (set | (!clear & armed)), so one AO21 ahead of D makes
+# the change. set is frame_end & !current_first, which the old netlist forms as input A2 of the OA211
+# that drives D, and reset is the inverted output of u_reset_sync.stage3_reg.
 set block [ord::get_db_block]
 set flop [$block findInst u_frame_timing.replay_armed_reg]
 if {$flop eq "NULL"} { error "eco: no u_frame_timing.replay_armed_reg" }
@@ -38,17 +39,43 @@ if {![string match INVx* [[[$armed getInst] getMaster] getName]]
 }
 set frame_end [[$driver findITerm A2] getNet]
 
-set gate [odb::dbInst_create $block [[ord::get_db] findMaster OR2x2_ASAP7_75t_R] eco_replay_armed]
+# !reset is stage3 itself: of the reset tree's nets behind an odd number of inverters, the one driven
+# nearest the flop
+set stage3 [$block findInst u_reset_sync.stage3_reg]
+if {$stage3 eq "NULL"} { error "eco: no u_reset_sync.stage3_reg" }
+lassign [$flop getLocation] x y
+set not_reset ""
+set pending [list [list [[$stage3 findITerm QN] getNet] 0]]
+while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net inverted
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$inverted && ($not_reset eq "" || $distance < $best)} {
+        set not_reset $net
+        set best $distance
+    }
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)x} $master]} continue
+        lappend pending [list [[[$iterm getInst] findITerm Y] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+    }
+}
+if {$not_reset eq ""} { error "eco: the reset tree of u_reset_sync.stage3_reg has no inverted net" }
+
+set gate [odb::dbInst_create $block [[ord::get_db] findMaster AO21x1_ASAP7_75t_R] eco_replay_armed]
 set next [odb::dbNet_create $block eco_replay_armed_next]
 $data disconnect
-[$gate findITerm A] connect $next_old
-[$gate findITerm B] connect $frame_end
+[$gate findITerm A1] connect $frame_end
+[$gate findITerm A2] connect $not_reset
+[$gate findITerm B] connect $next_old
 [$gate findITerm Y] connect $next
 $data connect $next
-puts "eco: [$gate getName] ([[$gate getMaster] getName]) takes [$next_old getName] and [$frame_end getName], drives [$next getName] to [$flop getName]/D"
+puts [format "eco: %s (%s) takes %s, %s and %s (driven %.1f um away), drives %s to %s/D" [$gate getName] \
+    [[$gate getMaster] getName] [$frame_end getName] [$next_old getName] [$not_reset getName] [to_um $best] \
+    [$next getName] [$flop getName]]
 
 # placed at the flop it drives, and legalised with every other cell locked
-lassign [$flop getLocation] x y
 $gate setLocation $x $y
 $gate setPlacementStatus PLACED
 global_connect

@@ -309,14 +309,18 @@ def chain_rows(path):
 
 
 # sign-off figures of the same layout
-def signoff_rows(path, gds_digest):
+def signoff_rows(path, gds_digest, config):
     try:
         report = json.loads(read_text(path))
         checks = report["checks"]
         figures = report["figures"]
     except (json.JSONDecodeError, KeyError, TypeError) as error:
         raise Missing(f"{path} does not read as a sign-off report: {error}")
-    layouts = [value for key, value in report.get("inputs", {}).items() if key.endswith("final/itm.gds")]
+    try:
+        gds = tomllib.loads(read_text(config))["files"]["gds"]
+    except (KeyError, tomllib.TOMLDecodeError) as error:
+        raise Missing(f"no [files] gds in {config}: {error}")
+    layouts = [value for key, value in report.get("inputs", {}).items() if key == gds]
     if layouts != [gds_digest]:
         raise Missing(f"{path} is the report of another layout (GDS {layouts[0][:12] if layouts else 'none'}, "
                       f"handed off {gds_digest[:12]})")
@@ -370,7 +374,7 @@ def main(argv):
         sessions = {(mode, corner): read_session(Path(args.views) / f"itm_{mode}_{corner}_figures.txt")
                     for mode in MODES for corner in CORNERS}
         gds_digest = digest(handoff / "itm.gds")
-        verdict, total, power, drops = signoff_rows(args.signoff_report, gds_digest)
+        verdict, total, power, drops = signoff_rows(args.signoff_report, gds_digest, args.config)
 
         parts = [
             "Figures of the hand-off\n=======================\n",
