@@ -10,9 +10,43 @@ buffers. It runs on ``clk`` and ``ring_clk`` in two modes, ``func`` and
 ``make handoff`` gathers every view of the final layout in ``build/handoff``,
 after the flow has built the final stage and the views. Figures below come
 from the build of commit c5ff4b2 and the sign-off run of that build, through
-``make handoff`` on that build. The script ``scripts/handoff_figures.py``
+``make handoff`` on that build. Release 1.2 changed none of them beyond the
+rounding of their last digit (Release 1.2). The script ``scripts/handoff_figures.py``
 writes the same tables to ``figures.rst`` in the folder, and they are
 refreshed from there when the layout changes.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with one functional ECO inside
+``itm_frame_timing``: a frame whose last line is a single pair now ends with
+its replayed line and ``pix_out_eof`` (doc/interface.rst, Pixel stream). For
+the top the block is otherwise the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.1
+   * - ``itm.lef``
+     - none: outline, pins and obstructions are identical
+   * - ``itm.gds``
+     - one AO21 (``eco_replay_armed``) at (116.532, 55.620) um, two fill cells
+       beside it and the wires of four nets inside the block
+   * - ``itm.v``, ``itm_pg.v``
+     - the AO21 and its output net ``eco_replay_armed_next``
+   * - ``itm.spef``
+     - the parasitics of those four nets
+   * - ``itm_*.lib``
+     - the area grows by 0.088 um2, and no arc moves by more than 0.004 ps
+   * - ``itm_*.sdc``
+     - only the header, which names the layout; the reference registers are
+       the same
+   * - ``itm_scan_chains.txt``
+     - none
+
+The port timing, the clock insertion, the pins and the supply figures of the
+sections below hold for release 1.2 as written.
 
 Hand-off folder
 ---------------

@@ -333,6 +333,26 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 76,964
      - 10,153
      - ``hold_repair.rst``, ``power_recovery.rst``
+   * - Functional ECO, OR2 of the old next state and the frame-end term (``65e9658``)
+     - patched, extracted
+     - +30.0
+     - 0
+     - +14.9 (func and shift, FF)
+     - 0
+     - 0 (equiv and rtl fail)
+     - 76,965
+     - 10,153
+     - ``eco_functional.rst``
+   * - Release 1.2 candidate, AO21 with ``!reset`` (``2128782``), sign-off with ``--record``
+     - patched, extracted
+     - +30.0
+     - 0
+     - +14.9 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 76,965
+     - 10,153
+     - ``eco_functional.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``
@@ -356,3 +376,12 @@ freeze and needs its own whole sign-off run. The trim stage, the clean
 build of ``309ec32``, and the incremental ECO stage with its single-corner
 timing (``c6b53ca``) changed the flow from the ECO stage on only, and the RTL
 stayed frozen.
+
+Release 1.2 reopens the freeze for one change, the priority of the frame end
+over the line start for ``replay_armed`` in ``itm_frame_timing`` (commit
+``37b242f``), whose reason is the failing bench run ``test=single_pair_line``
+(``single_pair_line.rst``). Its whole sign-off run is that of the release 1.2
+candidate above. The bench passes its 15 items on RTL and netlists, coverage
+and the mutant scores are unchanged (99.7% of lines, 98.9% of branches, 29 of
+30 and 19 of 20), and the mutant of the changed line is caught. The RTL is
+frozen again at ``37b242f``.

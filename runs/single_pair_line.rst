@@ -129,4 +129,12 @@ of mixed widths measures.
 Release 1.2
 -----------
 
-The passing runs of this test are recorded with release 1.2.
+With the frame end ahead of the line start for ``replay_armed`` (commit
+``37b242f``), ``signoff run --only lock,design,bench,mutants,coverage`` passed
+the bench, 15 of 15 items in 148 s, the new run among them. The sign-off run of
+the patched layout (workspace build of commit ``2128782``, recorded with
+``--record``) passed ``bench`` (15 of 15) and ``gatesim`` (22 of 22), so
+``test=single_pair_line`` passes on the new RTL, on its synthesised netlist
+and on the patched routed netlist, from three random starts and from all ones.
+Each broken frame now ends with its one-pair replayed line and
+``pix_out_eof``, and the legal frame after it leaves ``timing_error`` clear.

@@ -1,5 +1,14 @@
-Stage balance of the release 1.1 build
+Stage balance of the release 1.2 build
 ======================================
+
+``make records`` on the patched layout of release 1.2 (workspace build of
+commit ``2128782``, ``patched/itm.odb`` and
+``patched/itm.spef``) gave every figure of this record again, to the last
+digit: ``reports/stage_report.txt``, ``reports/worst_paths.txt`` and
+``reports/slack_compare.txt`` equal those of release 1.1 apart from the file
+names in their headers. The functional ECO adds one cell off these paths
+(runs/eco_functional.rst). The text below describes release 1.1's build, from
+which the figures were first taken.
 
 The fixed-latency path of the block has ten arithmetic stages, ``stage01``
 to ``stage10``, whose registers carry the stage number in their names. Each
