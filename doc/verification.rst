@@ -63,8 +63,9 @@ Results
 -------
 
 Figures from ``signoff run --only lock,design,bench,mutants,coverage`` on
-commit ``a2eae0f``, repeated with the same survivors after the shadow bank
-change of ``12b0b60``.
+commit ``37b242f``, the RTL of release 1.2. The survivors are those of commit
+``a2eae0f`` and of the shadow bank change of ``12b0b60``. The run at
+``--seed 2`` was not repeated on release 1.2's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -72,16 +73,18 @@ change of ``12b0b60``.
    * - Check
      - Result
    * - bench
-     - 10 of 10 runs pass, 4.9 s in all on RTL
+     - 11 of 11 runs pass, 3.4 s in all on RTL
    * - coverage
      - 99.7% of lines, 98.9% of branches
    * - mutants
      - 29 of 30 over all modules, 19 of 20 in control logic, at the default
-       draw and at ``--seed 2``
+       draw (and at ``--seed 2`` on release 1.1's RTL); the draw takes one
+       mutant of the changed ``replay_armed`` logic, which
+       ``test=edges`` catches
    * - gate level
-     - all runs pass on the synthesized and the routed netlists from three
-       random starts and all ones (whole sign-off run on the block of
-       ``2dc85c5``)
+     - all runs pass on the synthesized and the patched routed netlists from
+       three random starts and all ones (whole sign-off run on the build of
+       ``2128782``)
 
 Surviving mutants
 -----------------
@@ -116,7 +119,9 @@ Weaknesses
 ----------
 
 The bench does not check ``scan_out``, the output of a one-line frame or the
-saturation of the measured period at 65,535 cycles. The window that catches
+saturation of the measured period at 65,535 cycles. After a frame of mixed
+widths it does not read the ``line`` register, whose width the interface
+specification does not define for such a frame. The window that catches
 the missing reset of ``request_seen`` depends on the ring clock's phase, which
 is fixed for each run name. The scan chains are tested by the scan flush
 simulation, not by the bench.
@@ -125,11 +130,14 @@ Project checks
 --------------
 
 The project's own scripts cover what sign-off does not measure. Each was seen
-to fail once on a broken copy of the build (``make own-negative``, 18 of 18),
-and each passed on the build of commit ``c5ff4b2`` (release 1.1; ``make
-own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
-``make prove``). The clock tree report's bad input was seen to fail again on
-that build, after its estimate mode had first let it pass.
+to fail once on a broken copy of the build (``make own-negative``, 20 of 20 in
+the release build of release 1.2), and each passed on the workspace build of
+commit ``2128782`` (release 1.2; ``make own-checks``, ``make records``, ``make
+clock-reports``, ``make handoff`` and ``make prove``). The clock tree report's
+bad input was seen to fail again on release 1.1's build, after its estimate
+mode had first let it pass. The count of placed cells by kind first missed
+its bad input on release 1.2, because the ECO's cell fell in no kind, and
+passes since the kind of functional ECO logic was added.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +195,17 @@ that build, after its estimate mode had first let it pass.
      - 7,814 hold cells classified
    * - placed cells by kind
      - an extra buffer named ``stray_buffer``
-     - 76,964 cells, equal to the flow's count
+     - 76,965 cells, equal to the flow's count
+   * - untouched routing of the functional ECO
+     - one untouched net in fifty moved by one unit (the same script as for
+       the ECO stage)
+     - 0 of 78,146 untouched nets changed (limit 0%)
+   * - logic difference of the functional ECO
+     - a difference in ``replay_valid`` in place of ``replay_armed``
+     - the patch stage runs, one unproven point in ``replay_armed``
+   * - paths through the functional ECO's cell
+     - a cell name that is not in the layout
+     - +164.3 ps of setup at SS, +57.6 ps of hold at FF
    * - k-induction proofs
      - six mutated copies of the RTL
      - both proofs and their covers pass

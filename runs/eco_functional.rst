@@ -147,6 +147,27 @@ setup, SS  +164.3 ps   ``u_reset_sync.stage3_reg/QN``            ``u_frame_timin
 hold, FF   +57.6 ps    ``in_eof_reg/QN``                         ``u_frame_timing.replay_armed_reg/D``
 =========  ==========  ========================================  ======================================
 
+The data part of each path, from ``reports/eco_paths_ss.txt`` and
+``reports/eco_paths_ff.txt``:
+
+.. code-block:: text
+
+   setup at SS
+        3    5.9   82.9   93.7  487.6 ^ u_reset_sync.stage3_reg/QN (SDFHx1_ASAP7_75t_L)
+        3    2.9   63.4   68.3 1046.5 v _107448_/Y (NOR2x1_ASAP7_75t_R)
+        1    0.7   20.7   77.8 1124.3 v _107449_/Y (OA211x2_ASAP7_75t_R)
+        1    0.6   16.1   35.9 1160.2 v eco_replay_armed/Y (AO21x1_ASAP7_75t_R)
+                               1324.5   data required time
+                                164.3   slack (MET)
+
+   hold at FF
+        3    3.7   28.1   36.8  244.2 ^ in_eof_reg/QN (SDFHx1_ASAP7_75t_L)
+        2    1.4   13.4   11.4  255.6 v _107392_/Y (INVx1_ASAP7_75t_R)
+        2    0.9    7.2   13.9  269.6 v _107417_/Y (AND3x1_ASAP7_75t_R)
+        1    0.6    6.1   13.9  283.5 v eco_replay_armed/Y (AO21x1_ASAP7_75t_R)
+                                225.9   data required time
+                                 57.6   slack (MET)
+
 Both lie well clear of the block's worst paths (+30.0 ps of setup at SS and
 +14.9 ps of hold at FF), so the ECO needs no timing repair.
 
