@@ -45,7 +45,8 @@
       "+test=reset_min",
       "+test=timing_errors",
       "+test=ring_protocol",
-      "+test=single_pair_line"
+      "+test=single_pair_line",
+      "+test=read_keeps_tables"
     ]
   },
   "spec": "doc/plan.rst",

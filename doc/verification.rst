@@ -58,14 +58,19 @@ Runs
        replay at the fixed latency with their flags, status bit set and
        cleared, then a legal frame on pass-through or random tables with
        every pixel and the line register checked
+   * - ``test=read_keeps_tables``
+     - chroma word 55 and random words of every table written, then each read
+       twice with other data in the first word of the read, and with words for
+       other nodes and reads of unused addresses in between. A frame follows
+       on tables read again while their commit is pending, with every pixel
+       indexing one of the chroma words read
 
 Results
 -------
 
-Figures from ``signoff run --only lock,design,bench,mutants,coverage`` on
-commit ``37b242f``, the RTL of release 1.2. The survivors are those of commit
-``a2eae0f`` and of the shadow bank change of ``12b0b60``. The run at
-``--seed 2`` was not repeated on release 1.2's RTL.
+Figures from ``signoff run --only bench,coverage`` and ``--only mutants`` (at
+the default draw and at ``--seed 2``) on the RTL of commit ``37b242f``, the RTL
+of release 1.2, with the testbench that includes ``test=read_keeps_tables``.
 
 .. list-table::
    :header-rows: 1
@@ -73,25 +78,38 @@ commit ``37b242f``, the RTL of release 1.2. The survivors are those of commit
    * - Check
      - Result
    * - bench
-     - 11 of 11 runs pass, 3.4 s in all on RTL
+     - 12 of 12 runs pass, 4.2 s in all on RTL
    * - coverage
      - 99.7% of lines, 98.9% of branches
    * - mutants
-     - 29 of 30 over all modules, 19 of 20 in control logic, at the default
-       draw (and at ``--seed 2`` on release 1.1's RTL); the draw takes one
-       mutant of the changed ``replay_armed`` logic, which
-       ``test=edges`` catches
+     - 29 of 30 over all modules and 19 of 20 in control logic at the default
+       draw, 30 of 30 and 19 of 20 at ``--seed 2``; the default draw takes one
+       mutant of the changed ``replay_armed`` logic, which ``test=edges``
+       catches
    * - gate level
      - all runs pass on the synthesized and the patched routed netlists from
        three random starts and all ones (whole sign-off run on the build of
-       ``2128782``)
+       ``2128782``, before ``test=read_keeps_tables`` was added)
 
 Surviving mutants
 -----------------
 
-Each survivor was traced to the ports. These four change nothing that the
-interface specification defines, so no test can catch them without a rule
-the specification does not make.
+Figures from ``signoff run --only mutants`` at the default draw and at
+``--seed 2``, on the RTL of commit ``37b242f`` (release 1.2) with the
+testbench that includes ``test=read_keeps_tables``. The default draw catches
+29 of 30 mutants over all modules and 19 of 20 in control logic, and
+``--seed 2`` catches 30 of 30 and 19 of 20. Each survivor was traced to the
+ports. These three change nothing that the interface specification defines,
+so no test can catch them without a rule the specification does not make.
+
+At ``--seed 2`` the draw on this RTL also holds ``register_write`` inverted in
+the clock-gate enable of chroma word 55. The word then takes the data field
+of every later read of its address, and a write reaches it one cycle late.
+The other runs do not catch it. ``test=read_keeps_tables`` reads each table
+word twice, with other data in the first word of each read, and catches the
+mutant both in the read-back of the word and in the pixels that index it.
+The reset value of ``read_done[1]`` in the pixel line buffer, which survived
+``--seed 2`` on release 1.1's RTL, is not in the draw on this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +126,6 @@ the specification does not make.
      - the result is sampled at a later instant of the same outstanding read.
        The only register that can change during a read is the pending flag
        at a swap, for which either value is allowed.
-   * - pixel line buffer, reset value of ``read_done[1]`` (``--seed 2``)
-     - the capture register it loads during reset is read again before any
-       output uses it
    * - frame timing, ``replay_first`` not reset (``--seed 2``)
      - it can be high only inside reset, where every register that reads it is
        held or reloaded before use

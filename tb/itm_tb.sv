@@ -2313,6 +2313,83 @@ module itm_tb;
     final_checks();
   endtask
 
+  logic [7:0] read_words [$];
+
+  // the first pass of each read carries the register with bit 11 inverted and bits 9:0 random, so a 12-bit
+  // word that took it would move by at least 1,025 counts (the complement of 2048 is only 2047)
+  task automatic read_table_words();
+    logic [7:0] offset;
+    ring_word_t word;
+    ring_word_t got;
+    realtime sampled;
+    repeat (20) @(negedge ring_clk);
+    foreach (read_words[i]) begin
+      offset = read_words[i];
+      word = block_word(1'b0, offset, shadow_model[offset] ^ (rand32() & 32'hffff_f3ff) ^ 32'h0000_0800);
+      expect_ack(word, 1'b0, "first pass of a table read");
+      check_register(offset);
+
+      word = ring_filler();
+      word.valid = 1'b1;
+      word.addr[15:8] = PAGE ^ (8'd1 << rand_range(0, 7));
+      ring_once(word, got, sampled);
+      if (i % 2 == 0)
+        check_register(8'(rand_range(8'h8C, 8'hEF)));
+    end
+  endtask
+
+  task automatic test_read_keeps_tables();
+    logic [5:0] hue [0:3];
+    int pairs;
+    power_on();
+    fabric_on = 1'b1;
+    fabric_rate = 20;
+
+    // chroma[55] and random words of every table
+    hue[0] = 6'd55;
+    for (int i = 1; i < 4; i++)
+      hue[i] = 6'(rand_range(0, 63));
+    read_words.delete();
+    for (int i = 0; i < 4; i++)
+      read_words.push_back(REG_CHROMA + 8'(hue[i]));
+    read_words.push_back(REG_GAIN + 8'(rand_range(0, 31)));
+    read_words.push_back(8'(rand_range(0, 15)));
+    read_words.push_back(REG_MATRIX + 8'(rand_range(0, 11)));
+
+    foreach (read_words[i])
+      ring_write(read_words[i], rand32());
+    read_table_words();
+    read_table_words();
+
+    // pass-through gain and chroma again, random matrix, reads while the commit is pending
+    set_random(1);
+    foreach (read_words[i])
+      if (read_words[i] >= REG_GAIN && read_words[i] < REG_MATRIX)
+        ring_write(read_words[i], pass_value(read_words[i]) | (rand32() & 32'hffff_f000));
+    write_set(1);
+    repeat (20) @(negedge ring_clk);
+    ring_write(REG_COMMIT, rand32());
+    read_table_words();
+    check_register(REG_STATUS);
+
+    // every pixel indexes one of the chroma words read
+    pairs = rand_range(16, 24);
+    frame_setup(pairs, 3, pairs + 36);
+    frame_random_pixels();
+    for (int i = 0; i < 3 * frame_stride; i++) begin
+      frame_input[i][59:54] = hue[i % 4];
+      frame_input[i][29:24] = hue[(i + 1) % 4];
+      frame_input[i][49:40] = 10'(512 + rand_range(-400, 400));
+      frame_input[i][39:30] = 10'(512 + rand_range(-400, 400));
+      frame_input[i][19:10] = 10'(512 + rand_range(-400, 400));
+      frame_input[i][9:0] = 10'(512 + rand_range(-400, 400));
+    end
+    frame_expect_a = 1;
+    send_frame();
+    wait_drained();
+    final_checks();
+  endtask
+
   // main
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2364,6 +2441,7 @@ module itm_tb;
       "timing_errors": test_timing_errors();
       "single_pair_line": test_single_pair_line();
       "ring_protocol": test_ring_protocol();
+      "read_keeps_tables": test_read_keeps_tables();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
