@@ -20,15 +20,22 @@ the verification plan and the k-induction proofs are in
 
 ## Status
 
-**Release 1.2 candidate: SIGNOFF OPEN, not signed off.** Every check of the
+**Release 1.2: commit `146db65`. SIGNOFF OPEN, not signed off.** Every check of the
 sign-off passes in both modes at the SS, TT and FF corners, `frozen`, `rtl` and
 `equiv` among them, and every limit and target of the specification is met,
 with the margins of release 1.1 kept (setup +30.0 ps at SS, hold +14.9 ps at FF
 in both modes). Four goals of release 1.1 are still missed and stand in
 `signoff/pending` with their figures and causes: the mean clock arrival, the
-placed cells, the cell area and the standard cells' power. The figures below
-come from the sign-off run of the workspace build of commit `2128782`, recorded
-with `--record`. The RTL is frozen at `37b242f`.
+placed cells, the cell area and the standard cells' power. One `make` in a
+fresh clone of `146db65`, from an empty build folder, built release 1.1's
+layout from its RTL, the functional ECO and the hand-off folder, ran the whole
+sign-off (SIGNOFF OPEN, 29 checks passed, `lock`, `frozen` and `record` among
+them), the project's own checks and their 20 negative runs, and exited 0.
+`signoff run --release` then failed on the four goal rows of `signoff/pending`
+alone, and the build changed no tracked file (runs/release_1.2.rst). The
+figures below come from the sign-off run of the workspace build of commit
+`2128782`, recorded with `--record`, whose databases, DEF and netlist equal the
+clean build's. The RTL is frozen at `37b242f`.
 
 Release 1.2 changes one register of the RTL. In release 1.1 a frame whose last
 line is a single pair lost its last output line: the line start of that pair
@@ -63,7 +70,7 @@ Release 1.1 against release 1.2, for every sign-off figure that moved:
 | Port-register skew | 35.970 ps | 35.969 ps |
 | Hold at SS, both modes | +24.173 ps | +24.172 ps |
 | Cells of the synthesised netlist (`files.synth`) | 60,255 | 59,776 |
-| Bench runs | 10 | 11 |
+| Bench runs | 10 | 11 (12 after the release) |
 | `frozen` | not run | pass: 1 cell added, 0 removed, resized or moved, 4 nets rerouted |
 
 Setup at every corner, hold at TT and FF, the shift mode's slack, the clock-pin
@@ -110,7 +117,7 @@ Every target of the specification, measured on release 1.2, with release
 | Four-state reset check | no unknown control output | pass | | `scripts/reset_xcheck.py` |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make handoff`: also TT, `shift` models, the netlist with supplies and the chain list; views check passes | | `scripts/views_check.py` |
 | DRC, LVS, equivalence to the RTL and to its synthesis, frozen layout, gate-level simulation | signoff | pass | | signoff |
-| Bench, coverage, mutants | signoff bars | pass, 11 runs; lines 99.7%, branches 98.9%, mutants 29/30 and 19/20 | | signoff |
+| Bench, coverage, mutants | signoff bars | pass, 11 runs (12 after the release); lines 99.7%, branches 98.9%, mutants 29/30 and 19/20 | | signoff |
 | Power on the workload | | 46.90 mW, leakage 0.85 mW, estimate | 46.91 mW | signoff power |
 
 
@@ -125,6 +132,10 @@ Closed in release 1.2:
 - The layout of release 1.1 carries the change as a scripted functional ECO,
   derived from the logic difference of the two syntheses of `itm_frame_timing`
   and checked by sign-off's `frozen`, `rtl` and `equiv` (runs/eco_functional.rst).
+- After the release, the bench run `test=read_keeps_tables` was added for a
+  mutant of the shadow bank that survived sign-off's `--seed 2` draw on the
+  new RTL. It passes on RTL and at gate level on the release 1.2 layout
+  (doc/verification.rst, Surviving mutants).
 
 Open points:
 
