@@ -22,16 +22,11 @@ B := $(BUILD_DIR)
 COMMON := flow/itm/setup.tcl flow/lib/common.tcl constraints/itm_func.sdc
 MODES := flow/lib/modes.tcl constraints/itm_shift.sdc
 
-# The layout is release 1.1's, built from its RTL, and the new RTL reaches it by the functional ECO.
-# Release 1.1's RTL is rtl/ with eco/release_1.1_rtl.patch applied, checked against its hashes.
-BASE_RTL := $(B)/base_rtl
-BASE_FILES := $(addprefix $(BASE_RTL)/,$(RTL_FILES))
-SYNTH_INPUTS := $(BASE_FILES) flow/synth.tcl flow/abc_delay.script flow/itm/setup.tcl
-RESYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/itm/setup.tcl
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/itm/setup.tcl
 FLOORPLAN_INPUTS := $(B)/synth/itm.v flow/floorplan.tcl flow/itm/floorplan.tcl flow/itm/pins.tcl $(COMMON)
 PLACE_INPUTS := $(B)/floorplan/itm.odb flow/place.tcl flow/lib/scan.tcl flow/itm/pins.tcl $(COMMON)
 CLONE_INPUTS := $(B)/place/itm.odb flow/clone.tcl $(COMMON)
-CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/cts_hold.tcl flow/itm/clock.tcl flow/lib/clock_balance.tcl \
+CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/cts_hold.tcl flow/itm/clock.tcl flow/lib/clock_balance.tcl flow/lib/gate_split.tcl \
 	flow/lib/scan.tcl flow/lib/scan_leaf.tcl flow/lib/corner.tcl $(COMMON) $(MODES)
 ROUTE_INPUTS := $(B)/cts/itm.odb flow/route.tcl flow/route_hold.tcl flow/lib/corner.tcl $(COMMON) $(MODES)
 ECO_INPUTS := $(B)/route/itm.odb flow/eco.tcl flow/eco_hold.tcl flow/extract.tcl flow/lib/eco.tcl flow/lib/corner.tcl \
@@ -39,16 +34,13 @@ ECO_INPUTS := $(B)/route/itm.odb flow/eco.tcl flow/eco_hold.tcl flow/extract.tcl
 TRIM_INPUTS := $(B)/eco/itm.odb flow/lib/trim.tcl flow/trim_hold.tcl flow/trim_setup.tcl flow/trim_apply.tcl \
 	flow/lib/corner.tcl $(COMMON) $(MODES)
 FINAL_INPUTS := $(B)/trim/itm.odb flow/finish.tcl flow/lib/gds.py $(COMMON) $(MODES)
-PATCH_INPUTS := $(B)/final/itm.odb $(B)/patch/logic_diff.txt flow/eco_function.tcl flow/lib/eco.tcl flow/lib/corner.tcl \
-	$(COMMON)
-PATCHED_INPUTS := $(B)/patch/itm.odb flow/finish.tcl flow/lib/gds.py $(COMMON) $(MODES)
 
 # the layout that is handed off and signed off
-F := $(B)/patched
+F := $(B)/final
 VIEWS_INPUTS := $(F)/itm.odb flow/views.tcl flow/lib/corner.tcl $(COMMON) $(MODES)
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place clone cts route eco trim finish resynth patch patched views ci-flow early checks png FORCE
+.PHONY: all synth floorplan place clone cts route eco trim finish views ci-flow early checks png FORCE
 
 # every result: the layout, its views, the whole sign-off and the project's own checks
 all: signoff
@@ -62,9 +54,6 @@ route: $(B)/route/itm.odb
 eco: $(B)/eco/itm.odb
 trim: $(B)/trim/itm.odb
 finish: $(B)/final/itm.odb
-resynth: $(B)/resynth/synth/itm.v
-patch: $(B)/patch/itm.odb
-patched: $(F)/itm.odb
 views: $(B)/views/itm.lef
 png: $(B)/place/itm.png
 
@@ -75,7 +64,7 @@ $(B)/$(1)/inputs.sha256: $(3) FORCE
 	@sha256sum $$(sort $(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call input_hash,synth,$(SYNTH_INPUTS),$(BASE_RTL)/checked))
+$(eval $(call input_hash,synth,$(SYNTH_INPUTS),))
 $(eval $(call input_hash,floorplan,$(FLOORPLAN_INPUTS),$(B)/synth/itm.v))
 $(eval $(call input_hash,place,$(PLACE_INPUTS),$(B)/floorplan/itm.odb))
 $(eval $(call input_hash,clone,$(CLONE_INPUTS),$(B)/place/itm.odb))
@@ -84,9 +73,6 @@ $(eval $(call input_hash,route,$(ROUTE_INPUTS),$(B)/cts/itm.odb))
 $(eval $(call input_hash,eco,$(ECO_INPUTS),$(B)/route/itm.odb))
 $(eval $(call input_hash,trim,$(TRIM_INPUTS),$(B)/eco/itm.odb))
 $(eval $(call input_hash,final,$(FINAL_INPUTS),$(B)/trim/itm.odb))
-$(eval $(call input_hash,resynth,$(RESYNTH_INPUTS),))
-$(eval $(call input_hash,patch,$(PATCH_INPUTS),$(B)/final/itm.odb $(B)/patch/logic_diff.txt))
-$(eval $(call input_hash,patched,$(PATCHED_INPUTS),$(B)/patch/itm.odb))
 $(eval $(call input_hash,views,$(VIEWS_INPUTS),$(F)/itm.odb))
 
 # run a stage, keep its log and its wall time
@@ -96,16 +82,8 @@ define run_stage
 	echo $$(( $$(date +%s) - start )) > $(B)/$(2)/seconds
 endef
 
-$(BASE_RTL)/checked: $(RTL_FILES) eco/release_1.1_rtl.patch eco/release_1.1_rtl.sha256
-	rm -rf $(BASE_RTL)
-	mkdir -p $(BASE_RTL)/rtl
-	cp $(RTL_FILES) $(BASE_RTL)/rtl/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(BASE_RTL) < eco/release_1.1_rtl.patch
-	cd $(BASE_RTL) && sha256sum --check --strict $(CURDIR)/eco/release_1.1_rtl.sha256
-	touch $@
-
 $(B)/synth/itm.v: $(B)/synth/inputs.sha256
-	$(call run_stage,RTL_FILES="$(BASE_FILES)" $(YOSYS) -c flow/synth.tcl,synth)
+	$(call run_stage,$(YOSYS) -c flow/synth.tcl,synth)
 
 $(B)/floorplan/itm.odb: $(B)/floorplan/inputs.sha256
 	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,floorplan)
@@ -139,30 +117,12 @@ $(B)/trim/itm.odb: $(B)/trim/inputs.sha256
 $(B)/final/itm.odb: $(B)/final/inputs.sha256
 	$(call run_stage,$(OPENROAD) flow/finish.tcl,final)
 
-# functional ECO: the new RTL through the same synthesis, the logic difference of the two syntheses
-# of itm_frame_timing, the patch on release 1.1's final layout, then fill, GDS and extraction
-$(B)/resynth/synth/itm.v: $(B)/resynth/inputs.sha256
-	$(call run_stage,BUILD_DIR=$(B)/resynth $(YOSYS) -c flow/synth.tcl,resynth)
-
-$(B)/patch/logic_diff.txt: $(BASE_RTL)/checked rtl/itm_frame_timing.sv eco/logic_diff.tcl
-	@mkdir -p $(@D)
-	BASE_RTL=$(BASE_RTL)/rtl/itm_frame_timing.sv NEW_RTL=rtl/itm_frame_timing.sv DIFF_REPORT=$@.new \
-		$(YOSYS) -q -c eco/logic_diff.tcl > $(@D)/logic_diff.log
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@cat $@
-
-$(B)/patch/itm.odb: $(B)/patch/inputs.sha256
-	$(call run_stage,$(OPENROAD) flow/eco_function.tcl,patch)
-
-$(F)/itm.odb: $(B)/patched/inputs.sha256
-	$(call run_stage,FINISH_FROM=patch FINISH_STAGE=patched $(OPENROAD) flow/finish.tcl,patched)
-
 # timing models and SDC for the top, one session for each mode and corner, and the LEF abstract last
 $(B)/views/itm.lef: $(B)/views/inputs.sha256
 	@start=$$(date +%s); \
 	for mode in shift func; do \
 		for corner in ss ff tt; do \
-			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_STAGE=patched BUILD_DIR=$(B) $(OPENROAD) flow/views.tcl 2>&1 \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_STAGE=final BUILD_DIR=$(B) $(OPENROAD) flow/views.tcl 2>&1 \
 				| tee $(B)/views/views_$${mode}_$$corner.log; \
 		done; \
 	done; \
@@ -211,7 +171,7 @@ ci-early: $(B)/place/itm.odb
 	$(SIGNOFF) run signoff/itm.toml --early $(B)/place/itm.odb --out build/signoff/early
 
 # every stage to GDS, the whole sign-off, the project's own checks, the records and the hand-off folder
-signoff: $(F)/itm.odb $(B)/resynth/synth/itm.v $(B)/views/itm.lef
+signoff: $(F)/itm.odb $(B)/views/itm.lef
 	@status=0; \
 	$(SIGNOFF) run signoff/itm.toml -j $(CI_CORES) --out build/signoff/itm || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -227,8 +187,6 @@ own-checks: $(F)/itm.odb $(B)/views/itm.lef
 	python3 scripts/slvt_share.py $(F)/itm.v | tee $(F)/slvt_share.txt
 	python3 scripts/route_diff.py $(B)/route/itm.def $(B)/eco/itm.def $(B)/eco/touched_setup.txt $(B)/eco/touched_hold.txt \
 		--list 0 --max-changed-pct 0.5 | tee $(B)/eco/route_diff.txt
-	python3 scripts/route_diff.py $(B)/final/itm.def $(F)/itm.def $(B)/patch/touched_function.txt \
-		--list 20 --max-changed-pct 0 | tee $(B)/patch/route_diff.txt
 	python3 scripts/views_check.py --netlist $(F)/itm.v --def $(F)/itm.def --lef $(B)/views/itm.lef \
 		--ss $(B)/views/itm_ss.lib --tt $(B)/views/itm_tt.lib --ff $(B)/views/itm_ff.lib \
 		--shift-ss $(B)/views/itm_shift_ss.lib --shift-tt $(B)/views/itm_shift_tt.lib --shift-ff $(B)/views/itm_shift_ff.lib \
@@ -238,7 +196,7 @@ own-checks: $(F)/itm.odb $(B)/views/itm.lef
 
 # each own check on a deliberately broken copy of the results must fail
 own-negative: $(B)/clone/itm.odb $(B)/views/itm.lef
-	python3 tests/own/negative.py --build $(B) --final patched --work build/own_negative
+	python3 tests/own/negative.py --build $(B) --final final --work build/own_negative
 
 # targets kept beside this file, one file a topic
 include $(sort $(wildcard mk/*.mk))

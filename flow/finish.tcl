@@ -1,11 +1,9 @@
 source flow/lib/common.tcl
 source flow/lib/modes.tcl
-# the functional ECO finishes its routed database the same way, from stage patch into stage patched
-set from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "trim"}]
-set stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "final"}]
+set stage final
 set dir [stage_dir $stage]
 set ::clock_tree_built 1
-open_stage $from
+open_stage trim
 
 # antenna rules on the final routing
 check_antennas -report_file $dir/antenna.rpt

@@ -12,7 +12,7 @@ clock-report:
 # hold cells by cause and by the stage that added them
 hold-report:
 	@mkdir -p $(B)/reports
-	HOLD_BUILD=$(B) HOLD_STAGES="place clone cts route eco trim final patch patched" HOLD_REPORT=$(B)/reports/hold_buffers.txt \
+	HOLD_BUILD=$(B) HOLD_STAGES="place clone cts route eco trim final" HOLD_REPORT=$(B)/reports/hold_buffers.txt \
 		timeout 3600 $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(B)/reports/hold_buffers.log
 
 cell-kinds:

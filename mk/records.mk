@@ -1,11 +1,11 @@
 RECORDS_SIGNOFF ?= build/signoff/itm
 RECORDS_DIR = $(B)/reports
 
-.PHONY: records clone-record stage-record paths-record worst-record slack-record eco-record
+.PHONY: records clone-record stage-record paths-record worst-record slack-record
 
 # The records read a finished build and sign-off run and never start a flow stage, so that a table
 # can be taken again without rebuilding; each script fails on a missing input.
-records: clone-record stage-record worst-record slack-record eco-record
+records: clone-record stage-record worst-record slack-record
 
 clone-record:
 	@mkdir -p $(RECORDS_DIR)
@@ -36,11 +36,3 @@ worst-record: paths-record
 slack-record: paths-record
 	python3 scripts/slack_compare.py --signoff $(RECORDS_SIGNOFF) --flow $(RECORDS_DIR)/paths \
 		--out $(RECORDS_DIR)/slack_compare.txt
-
-# setup at SS and hold at FF through each cell of the functional ECO, and the routing of every other net
-eco-record:
-	@mkdir -p $(RECORDS_DIR)
-	for corner in ss ff; do \
-		ECO_DB=$(F)/itm.odb ECO_SPEF=$(F)/itm.spef ECO_CORNER=$$corner ECO_REPORT=$(RECORDS_DIR)/eco_paths_$$corner.txt \
-			$(OPENROAD) scripts/eco_paths.tcl 2>&1 | tee $(RECORDS_DIR)/eco_paths_$$corner.log; \
-	done

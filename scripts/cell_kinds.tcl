@@ -29,7 +29,6 @@ set kinds {
     hold "hold buffers"
     port "port and scan_en buffers"
     repair "placement and repair buffers"
-    eco "functional ECO logic"
     logic "logic"
 }
 set excluded {
@@ -129,7 +128,6 @@ proc kind_of {inst} {
     if {[dict exists $port_cells $name]} { return port }
     if {[regexp {^(INV|CKINV)} $master] && [behind_qn $inst]} { return qn_inverter }
     if {[regexp {^(place|rebuffer|split|wire|load_slew)[0-9]*$} $name] && [string match BUF* $master]} { return repair }
-    if {[$inst findITerm CLK] eq "NULL" && [regexp {^eco_} $name] && ![is_repeater $inst]} { return eco }
     if {[$inst findITerm CLK] eq "NULL" && ([regexp {^_[0-9]+_$} $name] || [string match TIE* $master])} { return logic }
     return ""
 }

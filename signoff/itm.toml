@@ -1,16 +1,10 @@
 include = "signoff/itm.limits.toml"
 design = "design.json"
 
-# release 1.1's layout with the functional ECO, against the synthesis of the new RTL
 [files]
-synth = "build/itm/resynth/synth/itm.v"
-odb = "build/itm/patched/itm.odb"
-gds = "build/itm/patched/itm.gds"
-
-[frozen]
-start = "build/itm/final/itm.odb"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the functional ECO of release 1.2 adds one AO21 ahead of u_frame_timing.replay_armed_reg/D on release 1.1's routed layout, which keeps every cell, pin and clock tree cell where it was; the added cell and its net change none of the kept items, so nothing is excepted"
+synth = "build/itm/synth/itm.v"
+odb = "build/itm/final/itm.odb"
+gds = "build/itm/final/itm.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -751,40 +751,6 @@ puts "STRAY [$inst getName]"
     return "a placed BUFx2 named stray_buffer"
 
 
-def functional_patch(build, work, environment, timeout):
-    difference = build / "patch" / "logic_diff.txt"
-    need(difference)
-    # the logic difference of another register, which the patch does not make
-    text = difference.read_text()
-    if not re.search(r"\\replay_armed_gold", text):
-        raise Miss(f"no replay_armed point in {difference}")
-    (work / "patch").mkdir()
-    (work / "patch" / "logic_diff.txt").write_text(text.replace("replay_armed_", "replay_valid_"))
-
-    check = dict(environment, BUILD_DIR=str(work))
-    status, lines = run(OPENROAD + ["flow/eco_function.tcl"], work / "check.log", timeout, check)
-    failure = [line for line in lines if "eco: the logic difference is not the next state of replay_armed alone" in line]
-    if status == 0 or not failure:
-        raise Miss(f"no logic difference error, exit {status}: {last_line(lines)}")
-    if (work / "patch" / "itm.odb").exists():
-        raise Miss("a patched database was written")
-    return "a logic difference in replay_valid"
-
-
-def eco_paths(build, work, environment, timeout):
-    database = build / FINAL / "itm.odb"
-    spef = build / FINAL / "itm.spef"
-    need(database, spef)
-    # a cell of the ECO that is not in the layout
-    check = dict(environment, ECO_DB=str(database), ECO_SPEF=str(spef), ECO_CORNER="ss",
-                 ECO_CELLS="eco_replay_armed eco_missing_cell", ECO_REPORT=str(work / "eco_paths.txt"))
-    status, lines = run(OPENROAD + ["scripts/eco_paths.tcl"], work / "check.log", timeout, check)
-    failure = [line for line in lines if line.startswith("ECO PATHS FAIL: no cell eco_missing_cell")]
-    if status == 0 or not failure:
-        raise Miss(f"no ECO PATHS FAIL line for the missing cell, exit {status}: {last_line(lines)}")
-    return "an ECO cell that is not in the layout"
-
-
 def formal_proofs(build, work, environment, timeout):
     need(REPO / "formal" / "prove.py", REPO / "formal" / "mutate.py")
     # each k-induction proof on mutated copies of the RTL, one solver at a time beside the scan flush
@@ -821,8 +787,6 @@ CHECKS = [
     ("cell_kinds", cell_kinds, 300),
     ("route_diff", route_diff, 300),
     ("handoff_figures", handoff_figures, 300),
-    ("functional_patch", functional_patch, 300),
-    ("eco_paths", eco_paths, 600),
 ]
 
 
