@@ -97,12 +97,13 @@ proc set_guard {nets value} {
     foreach net $nets { $net setDoNotTouch $value }
 }
 
-# func, then the shift mode's scan ports and chain links
+# func, then the shift mode's scan ports and chain links. The margin is 5 ps: at 15 ps most of the
+# cells lifted paths that already held by 5 ps, and the trim stage's hold swaps add the rest.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 puts [format "eco hold after: %.1f ps at FF" [worst_slack -min]]
 set_guard $guarded 0
-repair_scan_links 15 4
+repair_scan_links 5 4
 set_guard $guarded 1
 repair_shift_hold 10
 set_guard $guarded 0

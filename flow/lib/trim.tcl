@@ -1,7 +1,10 @@
 # Threshold flavours share footprint and pins, so a swap leaves the routing as it is. The stage
 # moves cells on the worst paths one flavour slower for hold and one faster for setup.
 set hold_target 15.0
-set setup_target 30.0
+
+# Setup is aimed 1 ps above the 30 ps kept at SS. The stage times the ECO stage's extraction, and on
+# a trial build sign-off's own extraction of the swapped block read 29.99 ps where the stage read 30.1.
+set setup_target 31.0
 set hold_guard 25.0
 set setup_guard 40.0
 set setup_cost 10.0
