@@ -429,20 +429,34 @@ Clock tree
 ``clk`` enters on the south edge near the die's center. A buffer at the pin
 drives the wire to the tree's root, so the pin's own driver sees a short load.
 The lane valids, the table swap and the shadow words have their own clock
-gates, 177 in all. Every port register (pixel input and output, both fabric
+gates, 177 in the RTL. Every port register (pixel input and output, both fabric
 stages) sits on an ungated leaf and holds its data with an enable mux, because
 port registers must arrive within 5% of the period (50 ps) of the mean clock
 arrival at every corner. The ``ring_clk`` tree is local to the west edge.
 
-The tree builder makes a register tree for the ungated trunk and one below each
-clock gate, and a tree of its own that feeds the gates. It pads early branches
-with whole delay buffers from its own delay model, which leaves the branch
-means up to 120 ps apart. The branches are then measured on propagated clocks
-at SS and brought to the ungated trunk's mean in a few passes. A late branch
-loses the builder's delay buffer above it when every branch below that buffer
-is late, and an early branch gets a delay cell at its gate's input. The
-register tree itself is not touched. The run record of the clock tree balance
-gives the attempts and their figures.
+Before the tree is built, every clock gate of the RTL is split by placement.
+The registers behind a gate are cut at the median across their wider side
+until each group holds at most 20 registers and spans at most 30 um (half
+perimeter). Each group gets a copy of the gate, an ``ICGx4`` with the same
+clock, enable and test enable, placed at the group's center, and the copy
+drives its registers directly. The 177 gates of the RTL become about 740.
+Copies of a gate are equivalent by construction, so the netlist still matches
+the RTL register by register. The tree builder is then given the two clock
+nets alone (``-clk_nets``), so it builds the ungated register tree and a tree
+that feeds the gates, and no tree below a gate. A group of 20 registers within
+30 um keeps the gate's output slew under about 75 ps at SS on the flow's
+estimates.
+
+Without the split, the builder built a tree below each gate, the largest
+taking up to 182 ps below its gate, and padded the ungated trunk with whole
+delay buffers to match, which set the insertion delay of the whole block. With
+the split, a gated register lies one gate below the gate tree, about as deep
+as the ungated trunk. The branches are then measured on propagated clocks at
+SS and brought to the ungated trunk's mean in a few passes. An early branch
+gets a delay cell at its gate's input. The builder pads none of these nets with
+delay buffers of its own, so a late branch keeps its arrival. The register
+tree itself is not touched. The run records of the clock tree give
+the attempts and their figures.
 
 The SRAM clock pins have no clock arrival of their own in the SRAM model. They
 are fed from the register tree through a buffer each, aimed 60 ps before the
@@ -519,8 +533,10 @@ two halves. The setup half loads SS and takes these steps in order:
    * - setup in ``func``
      - repaired to a margin of 10 ps
 
-The hold half loads FF and repairs hold in ``func`` to a margin of 15 ps,
-then in ``shift`` to 10 ps, and then adds the scan input delay above. SS is
+The hold half loads FF and repairs hold in ``func`` to a margin of 5 ps,
+then in ``shift`` to 10 ps, and then adds the scan input delay above. A
+margin of 15 ps added about 2,500 cells on paths that already held by 5 ps,
+and the ``trim`` stage lifts hold further by flavour swaps that need no cell. SS is
 not loaded there, so a net whose setup slack at SS is under 40 ps (in either
 mode, from the extraction of the setup half) is held and takes no hold buffer.
 A scan link whose SI pin still misses hold after each mode's repair gets a
@@ -543,7 +559,7 @@ The ``trim`` stage then works on the final routing without touching it. A
 cell's LVT, RVT and SLVT flavours share their footprint and pin shapes, so a
 swap between them needs no new wire. At FF the stage takes paths under 15 ps of
 hold and moves one cell of each a flavour slower, where the cell has 40 ps of
-setup at SS to give. At SS it then takes paths under 30 ps of setup and moves
+setup at SS to give. At SS it then takes paths under 31 ps of setup and moves
 their two slowest logic cells a flavour faster, where the cell has 25 ps of
 hold at FF. The other corner's slack comes from a table written by the session
 before, and every cell on a path that was swapped is charged 10 ps of setup or
@@ -552,55 +568,26 @@ Registers are moved only to a slower flavour, which lowers their clock-pin
 load, and clock cells are never moved. A faster swap that pulls the worst setup
 below where the stage found it (or below the target, where it started above)
 is undone. The swaps are listed in ``build/itm/trim/swaps.tsv`` and made on
-the ECO database in a session of its own.
+the ECO database in a session of its own. The setup target lies 1 ps above the
+30 ps that the block keeps at SS, because the stage times the ECO stage's
+extraction and sign-off extracts the swapped block again. On a trial build
+sign-off read 29.99 ps where the stage read 30.1 ps.
 
 Functional ECO
 --------------
 
-Release 1.2 changes one register of the RTL, ``replay_armed`` in
+Release 1.2 changed one register of the RTL, ``replay_armed`` in
 ``itm_frame_timing``, so that the pair with ``pix_in_eof`` arms the replay even
-when it also starts its line (Latency). The change is made as an ECO on the
-routed and signed-off layout of release 1.1, which keeps its placement, clock
-tree, pins, outline and margins.
+when it also starts its line (Latency). It was made as a functional ECO on the
+routed layout of release 1.1: one AO21 ahead of the flop's D pin, derived from
+the logic difference of the two syntheses, placed with every other cell locked
+and routed on its four nets alone, with a ``[frozen]`` table in the sign-off
+configuration. Commit ``146db65`` holds that stage and its scripts.
 
-The layout is still built from release 1.1's RTL. The build copies ``rtl/`` to
-``build/itm/base_rtl``, applies ``eco/release_1.1_rtl.patch``, which turns the
-new ``itm_frame_timing`` back into release 1.1's, and checks every file of the
-copy against the hashes of release 1.1's RTL in ``eco/release_1.1_rtl.sha256``.
-The stages from ``synth`` to ``final`` read that copy and rebuild release 1.1's
-final database exactly. The new RTL goes through the same synthesis script
-into ``build/itm/resynth``, and that netlist is the one that sign-off proves the
-final netlist against.
-
-The change to the netlist is derived from the two versions of
-``itm_frame_timing``. ``eco/logic_diff.tcl`` takes each through the generic
-steps of synthesis, pairs their registers and named wires, and proves each
-pair equal. The one point left unproven is the next state of
-``replay_armed``, and the ``patch`` stage stops if the difference is anything
-else. With ``set`` for ``frame_end && !current_first`` and ``clear`` for
-``line_start || replay_begin``, the next state was
-``!reset && !clear && (set || armed)`` and is now
-``!reset && (set || (!clear && armed))``, which equals the old next state
-or'ed with ``set && !reset``. The old netlist already forms ``set`` as input
-A2 of the OA211 that drives the flop's D pin, and ``!reset`` is the true
-output of the reset synchronizer's last stage, which its buffer tree carries
-behind an inverter. The ECO therefore adds one AO21 between that gate and D
-and removes nothing.
-
-=============  ====================================================================
-Stage          Steps
-=============  ====================================================================
-``patch``      fill removed from release 1.1's final database, the AO21 created and
-               connected, placed at the flop and legalized with every other cell
-               locked, and only the four nets whose pins changed routed again
-               (global route incremental, detailed route)
-``patched``    antenna check, fill, GDS and extraction, as the ``final`` stage does
-=============  ====================================================================
-
-The new cell needs no timing repair, since the paths through it keep more
-slack than the block's worst (runs/eco_functional.rst). The sign-off
-configuration has a ``[frozen]`` table with release 1.1's final database as
-its start, which holds placement, pins, pin order, outline and clock tree
-unchanged. The next full build of the layout starts from the new RTL. The
-base copy, ``eco/`` and the two ECO stages are then no longer needed, and the
-``[frozen]`` table leaves the configuration.
+From release 1.3 the layout is built again from ``rtl/`` as it stands, so the
+change is part of the synthesized netlist, and the ECO stage, the base copy of
+release 1.1's RTL and the ``[frozen]`` table have left the build. A later
+change of the RTL to a signed-off layout starts from the scripts of commit
+``146db65``: a base copy of the RTL checked against its hashes, the logic
+difference of the changed module, a patch stage with every other cell locked,
+and a sign-off configuration with a ``[frozen]`` table.

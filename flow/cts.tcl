@@ -5,6 +5,7 @@ source flow/lib/scan.tcl
 source flow/lib/scan_leaf.tcl
 source flow/itm/clock.tcl
 source flow/lib/clock_balance.tcl
+source flow/lib/gate_split.tcl
 set dir [stage_dir cts]
 
 # tree and setup at SS alone; hold follows at FF in a session of its own
@@ -13,10 +14,14 @@ read_sdc $func_sdc
 set_dont_use $dont_use
 check_port_registers
 
+# clock gates copied for each placement cluster of their registers
+split_clock_gates $gate_group_size $gate_group_span $gate_cell $dir/gate_split.tsv
+detailed_placement
+
 # tree on M5 wire estimates, SRAM clock pins left out while it is built
 set sram_clocks [detach_sram_clocks]
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets {clk ring_clk} -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_placement_padding -global -left 0 -right 0
 detailed_placement

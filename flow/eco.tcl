@@ -123,11 +123,11 @@ proc repair_port_skew {limit reach} {
     puts "eco: $changed port registers beyond $limit ps of the mean"
 }
 
-# register clock pins whose slew at SS passes the limit: the leaf driver is upsized, or where it is the
-# strongest already, the far sinks get a buffer of their own. A gated leaf that spans the die degrades
-# the slew at its far sinks. Port registers are never split off, since a buffer would move them late.
+# register clock pins whose slew at SS passes the limit: the leaf driver, a buffer or a clock gate, is
+# upsized, or where it is the strongest already, the far sinks get a buffer of their own. Port
+# registers are never split off, since a buffer would move them late.
 proc repair_clock_slew {limit} {
-    global dir clock_buffers
+    global dir clock_buffers gate_strongest
     set far {}
     set leaf_of {}
     foreach pin [all_registers -clock_pins] {
@@ -150,6 +150,11 @@ proc repair_clock_slew {limit} {
         if {[string match BUF* $master] && $master ne $strongest} {
             $driver swapMaster [[ord::get_db] findMaster $strongest]
             puts $log [format "%s: %d sinks over %.0f ps at SS, driver upsized from %s" $name [llength $pins] $limit $master]
+            continue
+        }
+        if {[string match ICG* $master] && $master ne $gate_strongest} {
+            $driver swapMaster [[ord::get_db] findMaster $gate_strongest]
+            puts $log [format "%s: %d sinks over %.0f ps at SS, gate upsized from %s" $name [llength $pins] $limit $master]
             continue
         }
         set x 0

@@ -106,3 +106,84 @@ the pins sit at the far corners of the SRAMs, up to 84 um from the nearest
 register leaf. These figures rest on the typical-only SRAM model.
 
 The routed figures are in runs/clock_tree.rst and the README.
+
+Release 1.3: clock gates split by placement
+-------------------------------------------
+
+The three attempts above fed the gates earlier and left each gate's own tree
+as the builder made it. The fourth attempt splits the gates. Each gate of the
+RTL is copied once for each placement group of its registers, and the copy is
+placed at its group (``flow/lib/gate_split.tcl``, doc/plan.rst, Clock tree).
+Three forms were judged at the clock tree stage on the placement of the
+release 1.3 RTL, as above, each from the same clone database, with the balance
+of release 1.1 after the tree. Figures are from
+``scripts/clock_tree_report.tcl`` with ``CLOCK_SPEF=placement`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Gates
+     - Clock buffers
+     - Registers min / mean / max (ps)
+     - Skew (ps)
+     - Gate inputs mean (ps)
+   * - release 1.2's method, no split
+     - 177
+     - 1,565
+     - 362.7 / 384.9 / 411.8
+     - 49.1
+     - 293.4
+   * - groups of at most 32, builder's tree below each copy
+     - 301
+     - 1,693
+     - 344.7 / 363.8 / 388.1
+     - 43.4
+     - 277.3
+   * - groups of at most 20, ``ICGx4`` copies driving their registers, no tree
+       below
+     - 421
+     - not counted
+     - 280.8 / 307.6 / 407.2
+     - 126.4
+     - 252.3
+   * - as above, each group also within 30 um (kept)
+     - 743
+     - 601
+     - 279.6 / 299.3 / 321.8
+     - 42.3
+     - 254.7
+
+Copies with the builder's tree below them came 21 ps earlier, since a group of
+32 still took two buffer levels below its gate, and the trunk was padded to
+match. With no tree below a gate, a gated register sits one gate below the gate
+tree, as deep as the ungated trunk's registers (8 buffer levels), and the
+builder pads nothing. Groups cut by count alone left some spread over the die,
+whose gate output slew reached 150 ps at SS, and those registers arrived up to
+113 ps after the ungated mean. A span of 30 um holds the slew to 74 ps at SS at most (38 ps on
+average) on these estimates.
+
+A third form, with a group of fewer registers allowed to span more (3 um of
+wire for each clock pin, 90 um in all), was judged on the placement that the
+release keeps. It gave 475 gates against 648, but 52 ps of mean gate output
+slew at SS against 39 ps, and 50.5 ps of skew against 48.4 ps, so the 30 um
+span was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, placement of release 1.3
+     - Gates
+     - Registers min / mean / max (ps)
+     - Skew (ps)
+   * - 20 registers within 30 um (kept)
+     - 648
+     - 275.1 / 296.5 / 323.4
+     - 48.4
+   * - 20 registers, 90 um less 3 um a register
+     - 475
+     - 275.9 / 295.5 / 326.4
+     - 50.5
+
+The routed figures are in runs/clock_tree.rst.
+

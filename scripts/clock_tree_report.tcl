@@ -178,10 +178,10 @@ puts $out [summary_row "registers behind a clock gate" $gated $gated_levels]
 puts $out [summary_row "clock gate inputs (ICG CLK)" $gate_latencies $gate_levels]
 puts $out [summary_row "SRAM clock pins (estimate)" [dict get $groups sram] $sram_levels]
 
-# branches of one gate array (g_chroma[0] to g_chroma[63], say) share a row
+# branches of one gate array (g_chroma[0] to g_chroma[63], say) and the copies of a gate share a row
 set families {}
 dict for {name gate} $gates {
-    set family [regsub -all {\\?\[[0-9]+\\?\]} [verilog_name $name] {[*]}]
+    set family [regsub {_split[0-9]+$} [regsub -all {\\?\[[0-9]+\\?\]} [verilog_name $name] {[*]}] {}]
     dict lappend families $family $name
 }
 set ungated_mean [lindex [statistics [dict get $branch_latencies ungated]] 2]

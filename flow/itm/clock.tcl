@@ -105,6 +105,15 @@ proc attach_sram_clocks {detached} {
     }
 }
 
+# Each clock gate drives its registers with no tree below it: one copy of the gate for every group
+# of registers that is small and close enough for a stronger gate cell to drive. Groups sized by
+# their load instead (a small group spanning more) gave a third fewer copies, but 52 ps of mean gate
+# output slew at SS against 39 ps.
+set gate_group_size 20
+set gate_group_span 30.0
+set gate_cell ICGx4_ASAP7_75t_R
+set gate_strongest ICGx8DC_ASAP7_75t_R
+
 # the clk port drives one strong buffer at the pin, so that its own driver sees a short wire
 set clock_port_cell BUFx12_ASAP7_75t_L
 
