@@ -15,7 +15,10 @@ set density 0.5
 global_placement -skip_io -density $density
 pin_constraints
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-global_placement -timing_driven -density $density
+# The timing-driven passes rebuffer every net on their own estimates and would keep about 9,000
+# buffers, which drew 15% of the standard cells' power. They steer the placement alone, and the
+# repairs below add only the buffers that the placed netlist needs.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
 # scan chains by location
 set links [scan_stitch 8 clk ring_clk 6000 $build/scan_chains.txt]

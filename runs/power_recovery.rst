@@ -1,5 +1,219 @@
-Power recovery of release 1.1
-=============================
+Power recovery
+==============
+
+The goal is 16.5 mW of standard cells on the workload (``test=workload``).
+Every figure here comes from sign-off's power check, which takes the activity of
+a gate-level run of the workload on the final netlist and the TT parasitics.
+The SRAMs are left out of the standard cells. The figures rest on the
+typical-only SRAM model and are estimates.
+
+Breakdown of release 1.2
+------------------------
+
+``scripts/power_breakdown.py`` reads sign-off's table of power by instance
+(``power/instances.tsv``) and its lists of clock and sequential instances, and
+sorts each cell by unit of the hierarchy and by kind. ``scripts/power_kinds.tcl``
+gives the kinds from the final database, as ``scripts/cell_kinds.tcl`` does,
+and the clock-pin power of each register, timed again with every other
+register pin held still. A cell without a hierarchical name takes the unit of
+the named cells that it drives, or else of those that drive it. On the layout
+of release 1.2 the sums give sign-off's 17.940 mW: 4.194 mW clock, 9.493 mW
+combinational and 4.253 mW sequential. The functional ECO's one AO21 is counted
+as logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Clock (mW)
+     - Combinational (mW)
+     - Sequential (mW)
+     - Total (mW)
+   * - lane matrix units, both lanes
+     - 31,247
+     - 0.005
+     - 5.387
+     - 0.516
+     - 5.908
+   * - other lane units, both lanes
+     - 12,109
+     - 0.018
+     - 1.528
+     - 0.766
+     - 2.312
+   * - clock tree (buffers)
+     - 1,582
+     - 4.109
+     - 0.000
+     - 0.000
+     - 4.109
+   * - ``u_fabric_pipe``
+     - 3,102
+     - 0.000
+     - 0.956
+     - 0.991
+     - 1.948
+   * - ``u_window_filter``
+     - 5,738
+     - 0.003
+     - 0.821
+     - 0.576
+     - 1.401
+   * - ``u_pixel_linebuf``
+     - 4,768
+     - 0.007
+     - 0.497
+     - 0.387
+     - 0.891
+   * - ``u_frame_timing``
+     - 1,111
+     - 0.000
+     - 0.065
+     - 0.313
+     - 0.378
+   * - top level registers and ports
+     - 884
+     - 0.000
+     - 0.136
+     - 0.231
+     - 0.367
+   * - ``u_shadow_bank``
+     - 5,456
+     - 0.043
+     - 0.009
+     - 0.265
+     - 0.318
+   * - ``u_luma_linebuf``
+     - 1,761
+     - 0.006
+     - 0.034
+     - 0.152
+     - 0.192
+   * - ``u_ring_node``, ``u_table_bank``, reset synchronizers, unassigned
+     - 9,207
+     - 0.002
+     - 0.059
+     - 0.055
+     - 0.116
+   * - all
+     - 76,965
+     - 4.194
+     - 9.493
+     - 4.253
+     - 17.940
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Power (mW)
+     - Share
+   * - registers and register clones
+     - 8,483
+     - 3,099.2
+     - 4.253
+     - 23.7%
+   * - clock buffers
+     - 1,582
+     - 325.3
+     - 4.109
+     - 22.9%
+   * - arithmetic cells of the lanes' datapath units
+     - 20,062
+     - 2,535.0
+     - 3.234
+     - 18.0%
+   * - placement and repair buffers
+     - 8,973
+     - 795.9
+     - 2.699
+     - 15.0%
+   * - other logic
+     - 24,468
+     - 2,219.3
+     - 2.435
+     - 13.6%
+   * - port and ``scan_en`` buffers
+     - 1,277
+     - 149.2
+     - 0.682
+     - 3.8%
+   * - inverters behind QN-only flops
+     - 4,129
+     - 185.8
+     - 0.244
+     - 1.4%
+   * - hold cells (scan links, functional, ports)
+     - 7,814
+     - 797.4
+     - 0.199
+     - 1.1%
+   * - clock gates
+     - 177
+     - 46.5
+     - 0.085
+     - 0.5%
+   * - all
+     - 76,965
+     - 10,153.4
+     - 17.940
+     - 100.0%
+
+Arithmetic counts the FA, HA, XOR, XNOR, MAJ, AO, OA, AOI and OAI cells of the
+expander, gain, chroma and matrix units. Leakage is 0.076 mW in all, so
+threshold flavours act on little.
+
+Candidates
+----------
+
+The candidates were judged on these figures, from the largest part down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Candidate
+     - Deciding figure
+     - Outcome
+   * - clock buffers
+     - 1,582 buffers draw 4.109 mW: 0.974 mW in the tree that feeds the 177
+       gates, 0.762 mW in the common trunk, 1.356 mW in the trees below the
+       gates and 1.015 mW in branches of ungated registers alone
+     - taken: each gate is split by placement and drives its registers with no
+       tree below it (Clock tree and gates, release 1.3)
+   * - placement and repair buffers
+     - 8,973 buffers draw 2.699 mW, 6,737 of them with 1.688 mW in the two
+       matrix units and 3,901 driving a single pin; the timing-driven passes
+       of global placement inserted 8,938 and removed 3,379 of synthesis'
+       buffers, and kept the result
+     - taken: the passes steer the placement and keep no buffer, and the
+       repairs after placement add what the placed netlist needs
+   * - registers clocked without valid data
+     - every one of the 177 gates opens with its data's valid (duty 0.4583 for
+       ``pix_in_valid`` and the lanes), and the 130 gates of the shadow and
+       table words open in 112 of 33,512 cycles; the 1,426 registers on the
+       ungated clocks draw 1.917 mW, and the fabric pipe's 576 data registers
+       (enable duty 0.496), the shadow bank's read stage and the top-level port
+       registers would save about 0.65 mW gated on their enables, 0.92 mW with
+       their own clock buffers
+     - not taken in this release: it needs a change of the RTL, and the port
+       registers of the fabric and pixel ports sit on ungated leaves for the
+       port-register skew (Clock tree, in the specification)
+   * - hold cells on scan links
+     - 4,665 cells draw 0.121 mW, every one toggling with its launching
+       register in functional mode
+     - at most 0.12 mW to gain; the 5 ps margin of the ECO stage removes a part
+   * - logic cells larger than timing needs
+     - 12,491 logic cells at x2 and above draw 2.618 mW, and 12,455 of them are
+       already the smallest size of their function that the flow's cell list
+       allows, since it bars the xp and x1p sizes
+     - not taken: nothing is mapped above the allowed sizes
+
+Release 1.1
+-----------
+
 
 Release 1.0 drew 46.9 mW on the workload, 17.9 mW of it in standard cells
 (4.1 mW clock, 9.6 mW combinational, 4.2 mW sequential). Once the clock tree
@@ -10,7 +224,7 @@ alone with ``--only placement,power,goals``. They rest on the typical-only SRAM
 model and are estimates.
 
 Resizer power recovery before routing
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``repair_timing -recover_power 100`` ran in the route stage's SS session, after
 the setup repair at global route. It resized 10,345 cells and gave back 11 um2.
@@ -23,7 +237,7 @@ scan links (-19.9 ps at FF), since 16,906 nets lay under its 40 ps setup guard.
 The step was taken out of the flow.
 
 Flavour swaps in the trim stage
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``trim`` stage now moves logic cells a flavour slower (SLVT to LVT, LVT to
 RVT) before its setup rounds, on the routed block, with no new wire. Only cells
@@ -67,7 +281,7 @@ with most nets near it: at the ECO stage's extraction 40,801 cells lay under
 100 ps of setup, so few cells qualify and the saving is 0.05 mW.
 
 Result
-------
+~~~~~~
 
 Sign-off of the build of release 1.1 gives 46.90 mW in all, against 46.91 mW
 for release 1.0, and 17.94 mW of standard cells, against the 16.5 mW goal,

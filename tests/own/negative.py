@@ -751,6 +751,28 @@ puts "STRAY [$inst getName]"
     return "a placed BUFx2 named stray_buffer"
 
 
+def power_breakdown(build, work, environment, timeout):
+    signoff = build.parent / "signoff" / "itm"
+    tables = build / "reports" / "power"
+    instances = signoff / "power" / "instances.tsv"
+    need(instances, tables / "cells.tsv", tables / "nets.tsv", tables / "masters.tsv")
+    # the table of power by instance cut short in the middle of a line
+    text = instances.read_bytes()
+    cut = work / "instances.tsv"
+    cut.write_bytes(text[:len(text) // 2])
+    command = [sys.executable, "scripts/power_breakdown.py", "--instances", str(cut),
+               "--groups", str(signoff / "power" / "clocks.log"), "--report", str(signoff / "report.json"),
+               "--activity", str(signoff / "activity" / "activity.tcl"), "--cells", str(tables / "cells.tsv"),
+               "--nets", str(tables / "nets.tsv"), "--masters", str(tables / "masters.tsv"),
+               "--clones", str(build / "clone" / "clones.tsv"), "--synthesis", str(build / "synth" / "itm.v"),
+               "--setup", "flow/itm/setup.tcl", "--out", str(work / "power_breakdown.rst")]
+    status, lines = run(command, work / "check.log", timeout, environment)
+    failure = [line for line in lines if line.startswith("POWER BREAKDOWN FAIL: ")]
+    if status == 0 or not failure:
+        raise Miss(f"no POWER BREAKDOWN FAIL line, exit {status}: {last_line(lines)}")
+    return "the power table cut in half"
+
+
 def formal_proofs(build, work, environment, timeout):
     need(REPO / "formal" / "prove.py", REPO / "formal" / "mutate.py")
     # each k-induction proof on mutated copies of the RTL, one solver at a time beside the scan flush
@@ -787,6 +809,7 @@ CHECKS = [
     ("cell_kinds", cell_kinds, 300),
     ("route_diff", route_diff, 300),
     ("handoff_figures", handoff_figures, 300),
+    ("power_breakdown", power_breakdown, 300),
 ]
 
 
