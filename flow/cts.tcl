@@ -31,6 +31,10 @@ write_db $dir/tree.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+upsize_slow_gates $gate_slew_limit $gate_strongest
+detailed_placement
+estimate_parasitics -placement
 balance_clock_tree clk $clock_port_cell [lmap item $sram_clocks {lindex $item 0}] $sram_clock_offset 7
 detailed_placement
 check_port_registers

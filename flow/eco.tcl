@@ -113,7 +113,7 @@ proc repair_port_skew {limit reach} {
         foreach other [[$pin getNet] getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
         set master [[$driver getMaster] getName]
         if {$master ne $strongest} {
-            $driver swapMaster [[ord::get_db] findMaster $strongest]
+            replace_cell [get_cells [verilog_name [$driver getName]]] $strongest
             puts $log [format "%s %+.1f ps: leaf driver %s upsized from %s" $name $offset [$driver getName] $master]
         } else {
             puts $log [format "%s %+.1f ps: no nearby leaf and its driver is already the strongest" $name $offset]
@@ -148,12 +148,12 @@ proc repair_clock_slew {limit} {
         foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
         set master [[$driver getMaster] getName]
         if {[string match BUF* $master] && $master ne $strongest} {
-            $driver swapMaster [[ord::get_db] findMaster $strongest]
+            replace_cell [get_cells [verilog_name [$driver getName]]] $strongest
             puts $log [format "%s: %d sinks over %.0f ps at SS, driver upsized from %s" $name [llength $pins] $limit $master]
             continue
         }
         if {[string match ICG* $master] && $master ne $gate_strongest} {
-            $driver swapMaster [[ord::get_db] findMaster $gate_strongest]
+            replace_cell [get_cells [verilog_name [$driver getName]]] $gate_strongest
             puts $log [format "%s: %d sinks over %.0f ps at SS, gate upsized from %s" $name [llength $pins] $limit $master]
             continue
         }
@@ -223,9 +223,8 @@ read_constraints
 puts [format "eco setup before: %.1f ps at SS" [worst_slack -max]]
 set before [snapshot]
 
-# clock slew and port skew first
+# port skew first
 set ::eco_nets {}
-repair_clock_slew 62
 repair_port_skew 45 20
 
 # clone flops joined the scan_en tree after its repair; scan_en is released from case analysis for this,
@@ -239,6 +238,10 @@ set_case_analysis 0 [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal -repair_tns 100
 set_dont_use $dont_use
+
+# Clock slew last: a clock gate resized ahead of repair_design stops it with EST-0104, since the
+# parasitics of the gate's nets then mix the extraction and the estimates.
+repair_clock_slew 62
 puts [format "eco setup after: %.1f ps at SS" [worst_slack -max]]
 
 legalise_changed $before

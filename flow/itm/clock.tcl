@@ -112,6 +112,11 @@ proc attach_sram_clocks {detached} {
 set gate_group_size 20
 set gate_group_span 30.0
 set gate_cell ICGx4_ASAP7_75t_R
+
+# A gate whose registers see more than 55 ps of clock slew at SS on the tree's estimates takes the
+# strongest gate cell before the branches are balanced. Resized in the ECO stage instead, 34 gates
+# moved their registers up to 19 ps early and cost that much setup after its repair.
+set gate_slew_limit 55.0
 set gate_strongest ICGx8DC_ASAP7_75t_R
 
 # the clk port drives one strong buffer at the pin, so that its own driver sees a short wire

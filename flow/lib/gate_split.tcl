@@ -86,3 +86,22 @@ proc split_clock_gates {size span cell report} {
     close $out
     puts "clock: $copies clock gate copies added"
 }
+
+# gates whose registers see a clock edge slower than the limit take the stronger cell
+proc upsize_slow_gates {limit cell} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq $cell} continue
+        set slew 0.0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins [verilog_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+        if {$slew <= $limit} continue
+        replace_cell [get_cells [verilog_name [$inst getName]]] $cell
+        incr count
+    }
+    puts "clock: $count clock gates over $limit ps of slew take $cell"
+}
+
