@@ -102,12 +102,24 @@ $(B)/cts/itm.odb: $(B)/cts/inputs.sha256
 $(B)/route/itm.odb: $(B)/route/inputs.sha256
 	$(call run_stage,{ $(OPENROAD) flow/route.tcl && $(OPENROAD) flow/route_hold.tcl; },route)
 
+# A half whose detailed route stops on a pin without an access point (DRT-1231) runs once more, and
+# routes the nets of the named pins again too.
+define access_retry
+( rm -f $(B)/eco/access_$(2).txt; \
+	if $(OPENROAD) $(1) > $(B)/eco/$(2)_first.log 2>&1; then cat $(B)/eco/$(2)_first.log; else \
+		cat $(B)/eco/$(2)_first.log; \
+		grep -o 'DRT-1231\] Pin [^ ]* does not' $(B)/eco/$(2)_first.log | cut -d' ' -f3 > $(B)/eco/access_$(2).txt; \
+		test -s $(B)/eco/access_$(2).txt; \
+		$(OPENROAD) $(1); \
+	fi )
+endef
+
 # setup half at SS and hold half at FF, each routing only the nets it touched, each on the extraction
 # of the routing before it
 $(B)/eco/itm.odb: $(B)/eco/inputs.sha256
-	$(call run_stage,{ $(OPENROAD) flow/eco.tcl && \
+	$(call run_stage,{ $(call access_retry,flow/eco.tcl,setup) && \
 		EXTRACT_STAGE=eco EXTRACT_NAME=setup $(OPENROAD) flow/extract.tcl && \
-		$(OPENROAD) flow/eco_hold.tcl && \
+		$(call access_retry,flow/eco_hold.tcl,hold) && \
 		EXTRACT_STAGE=eco EXTRACT_NAME=itm $(OPENROAD) flow/extract.tcl; },eco)
 
 $(B)/trim/itm.odb: $(B)/trim/inputs.sha256

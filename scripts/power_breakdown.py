@@ -19,7 +19,7 @@ PARTS = ("internal", "switching", "leakage", "total")
 
 CLOCK_TREE = "clock tree"
 TOP = "top level (itm)"
-RESETS = "reset synchronisers"
+RESETS = "reset synchronizers"
 UNASSIGNED = "unassigned: reaches no unit"
 SPANNING = "unassigned: reaches several units"
 LANE_PARTS = ("u_expander", "u_gain", "u_chroma", "u_matrix")

@@ -39,6 +39,21 @@ proc route_touched {before extra dir label} {
     }
     foreach net $extra { dict set touched [$net getName] $net }
 
+    # pins that stopped a first detailed route with DRT-1231, no access point: their nets go too
+    set retry $dir/access_$label.txt
+    if {[file exists $retry]} {
+        set in [open $retry]
+        foreach name [split [string trim [read $in]]] {
+            set slash [string last / $name]
+            set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "eco: no instance for the pin $name in $retry" }
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on the pin $name in $retry" }
+            dict set touched [[$iterm getNet] getName] [$iterm getNet]
+        }
+        close $in
+    }
+
     set out [open $dir/touched_$label.txt w]
     foreach name [lsort [dict keys $touched]] { puts $out $name }
     close $out
