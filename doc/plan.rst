@@ -445,7 +445,8 @@ the RTL register by register. The tree builder is then given the two clock
 nets alone (``-clk_nets``), so it builds the ungated register tree and a tree
 that feeds the gates, and no tree below a gate. A group of 20 registers within
 30 um keeps the gate's output slew under about 75 ps at SS on the flow's
-estimates.
+estimates, and a copy whose registers see more than 55 ps there takes the
+strongest gate cell (``ICGx8DC``) before the branches are balanced.
 
 Without the split, the builder built a tree below each gate, the largest
 taking up to 182 ps below its gate, and padded the ungated trunk with whole
@@ -519,10 +520,6 @@ two halves. The setup half loads SS and takes these steps in order:
 
    * - Step
      - Rule
-   * - clock-pin slew
-     - a leaf with a register clock pin over 62 ps at SS (about 57 ps at TT,
-       against 60 ps) gets the strongest clock buffer, or else its far sinks a
-       buffer of their own; port registers are never split off
    * - port skew
      - a port register more than 45 ps from the mean arrival at SS moves to a
        leaf within 20 um on the same ungated branch, or its leaf driver is
@@ -532,6 +529,10 @@ two halves. The setup half loads SS and takes these steps in order:
        20% slew margin
    * - setup in ``func``
      - repaired to a margin of 10 ps
+   * - clock-pin slew
+     - a leaf with a register clock pin over 62 ps at SS (about 57 ps at TT,
+       against 60 ps) gets the strongest clock buffer or gate cell, or else
+       its far sinks a buffer of their own; port registers are never split off
 
 The hold half loads FF and repairs hold in ``func`` to a margin of 5 ps,
 then in ``shift`` to 10 ps, and then adds the scan input delay above. A
@@ -543,6 +544,12 @@ A scan link whose SI pin still misses hold after each mode's repair gets a
 delay cell right at that pin. The resizer leaves those links alone when the
 launching flop's output net is held, yet a cell at the SI pin lies on the scan
 path only and adds one small load to that net.
+
+The clock-pin slew comes last because a clock gate resized ahead of
+``repair_design`` stops it (EST-0104), and most slow gates are resized at the
+clock tree stage already. A half whose detailed route stops on a pin without
+an access point (DRT-1231) runs once more and routes the nets of the named
+pins again as well.
 
 Each half starts from the extraction of the routing before it, times the nets
 that its edits change on placement estimates, legalizes only new and resized
