@@ -577,8 +577,11 @@ below where the stage found it (or below the target, where it started above)
 is undone. The swaps are listed in ``build/itm/trim/swaps.tsv`` and made on
 the ECO database in a session of its own. The setup target lies 1 ps above the
 30 ps that the block keeps at SS, because the stage times the ECO stage's
-extraction and sign-off extracts the swapped block again. On a trial build
-sign-off read 29.99 ps where the stage read 30.1 ps.
+extraction and sign-off extracts the swapped block again. The SDC is read
+again once the hold swaps are made, since registers made a flavour slower move
+the clock arrivals and with them the register that the port budgets count
+from. Read before the swaps, it gave the fabric input paths 3 ps more slack
+than sign-off did (31.1 ps against 28.1 ps on the first build of release 1.3).
 
 Functional ECO
 --------------

@@ -9,6 +9,11 @@ foreach item [read_swaps $dir/hold_swaps.tsv] {
     lassign $item name from to
     swap [get_cells [verilog_name $name]] [[ord::get_db_block] findInst $name] $to
 }
+
+# The hold swaps move registers a flavour slower, which moves the clock arrivals, so the SDC is read
+# again to pick the port budgets' reference register as sign-off will. Read before the swaps, it gave
+# the fabric input paths 3 ps more than sign-off did.
+read_constraints
 set hold_table [read_slack_table $dir/hold_inst_slack.tsv]
 set setup_before [worst_slack -max]
 set setup_floor [expr {min($setup_before, $setup_target)}]

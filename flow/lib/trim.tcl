@@ -2,8 +2,8 @@
 # moves cells on the worst paths one flavour slower for hold and one faster for setup.
 set hold_target 15.0
 
-# Setup is aimed 1 ps above the 30 ps kept at SS. The stage times the ECO stage's extraction, and on
-# a trial build sign-off's own extraction of the swapped block read 29.99 ps where the stage read 30.1.
+# Setup is aimed 1 ps above the 30 ps kept at SS, since the stage times the ECO stage's extraction
+# and sign-off extracts the swapped block again.
 set setup_target 31.0
 set hold_guard 25.0
 set setup_guard 40.0
