@@ -70,7 +70,9 @@ Results
 
 Figures from ``signoff run --only bench,coverage`` and ``--only mutants`` (at
 the default draw and at ``--seed 2``) on the RTL of commit ``37b242f``, the RTL
-of release 1.2, with the testbench that includes ``test=read_keeps_tables``.
+of releases 1.2 and 1.3, with the testbench that includes
+``test=read_keeps_tables``. The whole sign-off run of release 1.3 gave the
+same bench, coverage and default-draw mutant figures.
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +89,10 @@ of release 1.2, with the testbench that includes ``test=read_keeps_tables``.
        mutant of the changed ``replay_armed`` logic, which ``test=edges``
        catches
    * - gate level
-     - all runs pass on the synthesized and the patched routed netlists from
-       three random starts and all ones (whole sign-off run on the build of
-       ``2128782``, before ``test=read_keeps_tables`` was added)
+     - all 12 runs pass on the synthesized and the routed netlists from three
+       random starts and all ones (whole sign-off run on the workspace build
+       of ``e341f44``, release 1.3, 24 of 24 items), with the clock gates
+       split into 648 copies
 
 Surviving mutants
 -----------------
@@ -145,14 +148,12 @@ Project checks
 --------------
 
 The project's own scripts cover what sign-off does not measure. Each was seen
-to fail once on a broken copy of the build (``make own-negative``, 20 of 20 in
-the release build of release 1.2), and each passed on the workspace build of
-commit ``2128782`` (release 1.2; ``make own-checks``, ``make records``, ``make
-clock-reports``, ``make handoff`` and ``make prove``). The clock tree report's
-bad input was seen to fail again on release 1.1's build, after its estimate
-mode had first let it pass. The count of placed cells by kind first missed
-its bad input on release 1.2, because the ECO's cell fell in no kind, and
-passes since the kind of functional ECO logic was added.
+to fail once on a broken copy of the build (``make own-negative``), and each
+passed on the workspace build of commit ``e341f44`` (release 1.3; ``make
+own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
+``make prove``). The clock tree report's bad input was seen to fail again on
+release 1.1's build, after its estimate mode had first let it pass. The power
+breakdown is new in release 1.3 and fails on a power table cut in half.
 
 .. list-table::
    :header-rows: 1
@@ -162,22 +163,22 @@ passes since the kind of functional ECO logic was added.
      - Result on the signed-off build
    * - scan flush
      - one SI pin of chain 3 tied to 0
-     - 8 chains, 8,483 flops, every pattern returned
+     - 8 chains, 8,447 flops, every pattern returned
    * - four-state reset check
      - the ``pix_out_valid`` flop fed from its own output
      - 7 control outputs known after each reset
    * - stage report
      - four delay cells ahead of a stage05 register
-     - spread 173.2 ps against 250 ps
+     - spread 165.5 ps against 250 ps
    * - SLVT share
      - two of three cells renamed to SLVT
-     - 3.7% against 35%
+     - 6.4% against 35%
    * - clone report, clone stage
      - a clone paired with the wrong register
-     - 147 clones pass
+     - 111 clones pass
    * - clone report, final layout
      - a clone that is not in the layout
-     - 147 clones of 133 registers timed
+     - 111 clones of 96 registers timed
    * - floorplan and scan check
      - a ``ring_clk`` flop moved into chain 0
      - pass
@@ -192,7 +193,7 @@ passes since the kind of functional ECO logic was added.
      - figure tables of the hand-off folder
    * - untouched routing of the ECO stage
      - one untouched net in fifty moved by one unit
-     - 102 of 72,581 untouched nets changed (0.14%, limit 0.5%)
+     - 72 of 67,288 untouched nets changed (0.11%, limit 0.5%)
    * - flow path reports
      - a SPEF without half the nets
      - every loaded net annotated
@@ -204,23 +205,16 @@ passes since the kind of functional ECO logic was added.
      - ten paths paired
    * - clock tree by branch
      - a SPEF without the ungated trunk's leaves
-     - 8,290 registers, 177 gates, skew 56.9 ps at SS
+     - 8,254 registers, 648 gates, skew 53.0 ps at SS
    * - hold cells by cause
      - a scan flop's SI fed by a logic gate
-     - 7,814 hold cells classified
+     - 4,203 hold cells classified
    * - placed cells by kind
      - an extra buffer named ``stray_buffer``
-     - 76,965 cells, equal to the flow's count
-   * - untouched routing of the functional ECO
-     - one untouched net in fifty moved by one unit (the same script as for
-       the ECO stage)
-     - 0 of 78,146 untouched nets changed (limit 0%)
-   * - logic difference of the functional ECO
-     - a difference in ``replay_valid`` in place of ``replay_armed``
-     - the patch stage runs, one unproven point in ``replay_armed``
-   * - paths through the functional ECO's cell
-     - a cell name that is not in the layout
-     - +164.3 ps of setup at SS, +57.6 ps of hold at FF
+     - 66,851 cells, equal to the flow's count
+   * - power by unit and kind
+     - sign-off's table of power by instance cut in half
+     - 66,851 cells, 17.654 mW as sign-off reports
    * - k-induction proofs
      - six mutated copies of the RTL
      - both proofs and their covers pass

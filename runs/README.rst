@@ -353,6 +353,66 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 76,965
      - 10,153
      - ``eco_functional.rst``
+   * - Release 1.3 RTL, release 1.2's flow with the 5 ps ECO hold margin (``864320f``)
+     - placement
+     - -7.5
+     - -31.6
+     - not repaired
+     -
+     -
+     - 71,844
+     - 8,978
+     - ``power_recovery.rst``
+   * - Placement that keeps none of the timing-driven passes' buffers
+     - placement
+     - -10.6
+     - -255.2
+     - not repaired
+     -
+     -
+     - 66,922
+     - 8,563
+     - ``power_recovery.rst``
+   * - Clock gates split by placement, no tree below a gate (``59c140a``)
+     - clock tree
+     - 0.0
+     - 0.0
+     - not repaired
+     -
+     -
+     - 73,259
+     -
+     - ``clock_tree_balance.rst``
+   * - Trial to GDS: split gates, buffer-free placement, slow gates resized in the ECO stage
+     - final, sign-off
+     - +31.0
+     - 0
+     - +9.5 (func and shift, FF)
+     - 0
+     - 2 (V1.S.2 at two resized gates)
+     - 66,827
+     - 9,203
+     - ``release_1.3.rst``
+   * - First release 1.3 build, slow gates resized at the clock tree stage (``66b5c76``), sign-off with ``--record``
+     - final, sign-off
+     - +28.1
+     - 0
+     - +10.4 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 66,851
+     - 9,236
+     - ``release_1.3.rst``
+   * - Release 1.3 candidate, SDC read again in the trim stage (``e341f44``)
+     - final, sign-off
+     - +31.1
+     - 0
+     - +10.4 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 66,851
+     - 9,236
+     - ``release_1.3.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``

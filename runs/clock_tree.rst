@@ -40,6 +40,167 @@ come from the three report scripts on the final database of each build and
 the resizer counts from its stage logs, except the figures of the scan
 regrouping trial, which ran on the ``309ec32`` build.
 
+Release 1.3
+-----------
+
+Release 1.3 builds the layout again from the RTL and splits every clock gate
+by placement before the tree is built (doc/plan.rst, Clock tree). The 177 gates
+of the RTL become 648 copies (``ICGx4``, 110 of them ``ICGx8DC`` for their
+clock slew), each placed at a group of at most 20 registers within 30 um and
+driving it with no tree below, and the builder builds the ungated register
+tree and the tree that feeds the gates. The attempts that led there are in
+runs/clock_tree_balance.rst. The tables below come from
+``scripts/clock_tree_report.tcl`` on the final database of the workspace build
+of commit ``e341f44`` with its SPEF, and on that of release 1.1 (``c5ff4b2``),
+whose clock tree release 1.2 kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Release 1.2
+     - Release 1.3
+   * - clock skew at SS (ps)
+     - 58.1
+     - 51.9
+   * - mean clock arrival at SS (ps)
+     - 361.8
+     - 276.5
+   * - clock pin slew at TT (ps)
+     - 52.6
+     - 39.9
+   * - clock buffers and gates
+     - 1,759
+     - 1,263
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins at SS
+     - Release
+     - Levels
+     - Min / mean / max (ps)
+     - Skew (ps)
+   * - all registers
+     - 1.2
+     - 9-12
+     - 348.8 / 369.4 / 405.6
+     - 56.9
+   * - all registers
+     - 1.3
+     - 6-8
+     - 257.3 / 283.7 / 310.2
+     - 53.0
+   * - ungated trunk registers
+     - 1.2
+     - 12
+     - 358.2 / 370.4 / 388.5
+     - 30.2
+   * - ungated trunk registers
+     - 1.3
+     - 8
+     - 263.2 / 277.6 / 308.9
+     - 45.7
+   * - registers behind a clock gate
+     - 1.2
+     - 9-12
+     - 348.8 / 369.3 / 405.6
+     - 56.9
+   * - registers behind a clock gate
+     - 1.3
+     - 6-8
+     - 257.3 / 284.8 / 310.2
+     - 53.0
+   * - clock gate inputs
+     - 1.2
+     - 6-10
+     - 201.2 / 280.0 / 296.2
+     - 95.0
+   * - clock gate inputs
+     - 1.3
+     - 6-8
+     - 217.7 / 242.3 / 271.6
+     - 53.9
+   * - SRAM clock pins (estimate)
+     - 1.2
+     - 7-8
+     - 301.7 / 326.6 / 364.5
+     - 62.8
+   * - SRAM clock pins (estimate)
+     - 1.3
+     - 4-6
+     - 210.8 / 231.3 / 246.0
+     - 35.3
+
+By branch, with the copies of a gate counted in its family (gates before and
+after, mean register latency at SS and the family's offset from the ungated
+trunk's mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate family
+     - Gates, 1.2 / 1.3
+     - Pins
+     - Mean, 1.2 / 1.3 (ps)
+     - Offset, 1.2 / 1.3 (ps)
+     - Skew, 1.2 / 1.3 (ps)
+   * - ``g_lane[*].u_lane.u_matrix.u_product_gate``
+     - 2 / 32
+     - 426
+     - 369.0 / 286.8
+     - -1.4 / +9.1
+     - 18.3 / 46.4
+   * - ``u_table_bank.u_chroma_gate``
+     - 1 / 39
+     - 768
+     - 372.2 / 291.2
+     - +1.8 / +13.6
+     - 20.5 / 37.1
+   * - ``u_window_filter.u_stage02_gate``
+     - 1 / 5
+     - 13 / 10
+     - 382.3 / 285.2
+     - +11.9 / +7.5
+     - 55.3 / 5.4
+   * - ``u_luma_linebuf.g_below_delayed.u_below_gate``
+     - 1 / 9
+     - 48
+     - 352.0 / 275.9
+     - -18.4 / -1.7
+     - 3.7 / 33.0
+   * - ``u_shadow_bank.g_chroma[*].u_gate``
+     - 64 / 147
+     - 768
+     - 372.7 / 286.3
+     - +2.3 / +8.7
+     - 19.1 / 42.5
+   * - ``u_shadow_bank.g_gain[*].u_gate``
+     - 32 / 63
+     - 384
+     - 376.9 / 286.3
+     - +6.5 / +8.6
+     - 14.7 / 21.3
+   * - ``u_shadow_bank.g_offset[*].u_gate``
+     - 3 / 3
+     - 39
+     - 381.1 / 286.9
+     - +10.7 / +9.2
+     - 4.0 / 3.8
+
+The builder no longer pads the ungated trunk, which was the cause of the
+release 1.2 figure: the trunk's registers sit 8 buffer levels below the pin,
+against 12, and a gated register one gate below a gate tree of 6 to 8 levels.
+The skew now lies within the families as much as between them, since each
+copy's registers hang on one net of up to 30 um and the gate tree reaches the
+648 copies over 54 ps at SS. The largest family offset is that of
+``u_luma_linebuf.u_hold_gate`` (+21.3 ps). The SRAM clock pins arrive 46 ps
+before the ungated trunk's mean at SS and 9 ps before it at FF, against 44 ps
+before and 7 ps after in release 1.2 (estimates on the typical-only SRAM
+model). At FF the registers span 152.4 to 198.5 ps (mean 169.0 ps, skew
+46.1 ps). The clock gates and the tree that feeds them cost power, which is
+set out in runs/power_recovery.rst.
+
 Reports
 -------
 

@@ -179,3 +179,54 @@ figures. Its setup at SS is 0.008 ps under the 30.0 ps that release 1.0 and
 meets the goals on placed cells, cell area and hold cells. The trial is not in
 release 1.1, whose clean build had started from the 15 ps margin. It is the
 first change for the next release, with a trim target a little above 30 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 takes the 5 ps margin into the ECO stage's ``func`` pass, with the
+SI-pin repair at 5 ps there and the ``shift`` passes at 10 ps as in the trial.
+The hold cells of the final database of the workspace build of commit
+``e341f44``, from ``scripts/hold_buffers.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2
+     - Release 1.3
+   * - place (``ring_clk`` chain)
+     - 1,513
+     - 1,526
+   * - cts
+     - 3,297
+     - 2,085
+   * - route
+     - 309
+     - 420
+   * - eco
+     - 2,695
+     - 172
+   * - total
+     - 7,814
+     - 4,203
+
+By cause, 1,985 cells sit on scan links (4,665 in release 1.2), 2,125 on
+functional paths (3,016) and 93 between ports and their first registers (133).
+The ECO stage's log on that build:
+
+.. code-block:: text
+
+   eco hold before: -17.2 ps at FF
+   eco: 12933 nets under 40.0 ps of setup at SS are held
+   eco hold after: -17.2 ps at FF
+   eco: 16 delay cells on scan links, worst hold 5.6 ps
+   eco: 20 delay cells on scan links, worst hold 10.0 ps
+   eco hold: 172 cells added, 333 nets touched
+
+The trim stage then took hold from 9.8 to 10.4 ps at FF with 2,676 swaps a
+flavour slower, and sign-off gives +10.4 ps at FF in both modes, above the
+stage's 5 ps margin. The clock tree stage added fewer cells than in release 1.2
+(2,085 against 3,297), since the split gates leave most registers of a group
+on one net. The ``ring_clk`` chain keeps its cells for the 300 ps hold
+uncertainty of that clock.
+

@@ -1,0 +1,149 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``e341f44``, the layout built again from the RTL of
+release 1.2 with no ECO base. It meets every check of the sign-off and three
+of the four goals that release 1.1 left open. The standard cells' power stays
+open after its third attempt.
+
+Changes
+-------
+
+**Full build.** Synthesis reads ``rtl/`` as it stands, so the frame-timing
+change of release 1.2 is part of the synthesized netlist. The base copy of
+release 1.1's RTL, the functional ECO stages, their own checks and the
+``[frozen]`` table left the build (``b3516f3``). ``rtl``, ``equiv`` and the
+gate-level bench pass on the final netlist, ``test=single_pair_line``
+among the 12 runs.
+
+**Clock gates split by placement.** The mean clock arrival of 361.8 ps came
+from the trees below the largest gates, up to 182 ps deep, and from the whole
+delay buffers that the tree builder then put at the ungated trunk's root. Every
+gate is now copied for each group of at most 20 of its registers within 30 um,
+the copy is placed at its group and drives it directly, and the builder builds
+the trunk and the tree that feeds the gates (``59c140a``). A copy whose
+registers see more than 55 ps of clock slew at SS on the tree's estimates takes
+``ICGx8DC`` before the balance (``9d15667``). The forms that were judged at the
+clock tree stage are in runs/clock_tree_balance.rst and the routed tree by
+branch in runs/clock_tree.rst.
+
+**Placement without the timing-driven buffers.** Global placement's
+timing-driven passes rebuffered every net on their own estimates and kept
+8,938 buffers, which drew 2.70 mW. They now steer the placement alone
+(``0371104``), and the repairs after placement add what the placed netlist
+needs. At the place stage this gave 66,922 cells against 71,844, with the worst
+setup at -10.6 ps against -7.5 ps on estimates (runs/power_recovery.rst).
+
+**Hold margin and trim target.** The ECO stage repairs hold in ``func`` to
+5 ps (``864320f``), as in the trial after release 1.1. The trim stage aims setup
+at 31 ps and reads the SDC again after its hold swaps (``e341f44``). On the
+first build the stage read +31.1 ps at SS and sign-off +28.1 ps: the hold swaps
+had moved registers a flavour slower, the clock arrivals moved with them, and
+sign-off's session picked another reference register for the port budgets, so
+the ``fab_in_valid`` paths read 3 ps less. With the SDC read again the stage
+reads what sign-off reads.
+
+**ECO stage.** A clock gate resized ahead of ``repair_design`` stopped it with
+EST-0104, so the clock-pin slew repair now comes after the setup repair. A half
+whose detailed route stops with DRT-1231 runs once more and routes the nets of
+the named pins again (``8d6d8e4``).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Result
+   * - trial: buffer-free placement, split gates, 34 gates resized to
+       ``ICGx8DC`` in the ECO stage
+     - +31.0
+     - +9.5
+     - ``drc`` failed: V1.S.2 beside two of the gates resized in the ECO
+       stage, whose hold half had first stopped with DRT-1231 on another
+       resized gate's SE pin
+   * - first build, gates resized at the clock tree stage (``66b5c76``),
+       recorded with ``--record``
+     - +28.1
+     - +10.4
+     - every check passes but ``goals``, setup 1.9 ps under the kept margin
+   * - candidate (``e341f44``), workspace build
+     - +31.1
+     - +10.4
+     - SIGNOFF OPEN, 28 passed, only the power goal open
+
+Two more draws of the DRC deck on the trial (``--seed`` 1 and 2) found one of
+the two markers again and no other. The route stage of the first build, which
+holds the 110 gates resized at the clock tree stage and routed by the full
+detailed route, passed three draws (``--seed`` 0 to 2), and the sign-off draw
+passed on the final layout of both builds, where the ECO stage resized no
+gate.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 880 s
+           fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances ...' at (150.39, 34.46) in itm, (78.30, 34.46) in itm
+
+Release 1.2 against release 1.3
+-------------------------------
+
+Sign-off of the workspace build of ``e341f44``. Power figures rest on the
+typical-only SRAM model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - mean clock arrival at SS (ps)
+     - 361.8
+     - 276.5
+   * - clock skew (ps)
+     - 58.1
+     - 51.9
+   * - clock-pin slew at TT (ps)
+     - 52.6
+     - 39.9
+   * - setup at SS, ``func`` / ``shift`` (ps)
+     - +30.0 / +80.6
+     - +31.1 / +92.8
+   * - hold at FF, both modes (ps)
+     - +14.9
+     - +10.4
+   * - placed cells
+     - 76,965
+     - 66,851
+   * - cell area (um2)
+     - 10,153.4
+     - 9,235.7
+   * - hold cells
+     - 7,814
+     - 4,203
+   * - clock gates
+     - 177
+     - 648
+   * - power on the workload (mW)
+     - 46.90
+     - 46.62
+   * - standard cells: clock / combinational / sequential (mW)
+     - 4.19 / 9.49 / 4.25
+     - 4.83 / 8.60 / 4.23
+   * - static IR drop
+     - 2.52%
+     - 2.97%
+   * - wire length (um)
+     - 463,246
+     - 497,669
+   * - stage spread (ps)
+     - 173.2
+     - 165.5
+   * - register clones
+     - 147
+     - 111
+
+The three goals of the clock arrival, the placed cells and the cell area leave
+``signoff/pending``. The power goal stays there with its three attempts.
