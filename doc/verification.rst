@@ -148,8 +148,9 @@ Project checks
 --------------
 
 The project's own scripts cover what sign-off does not measure. Each was seen
-to fail once on a broken copy of the build (``make own-negative``), and each
-passed on the workspace build of commit ``e341f44`` (release 1.3; ``make
+to fail once on a broken copy of the build (``make own-negative``, 19 of 19 on
+the workspace build of release 1.3), and each passed on the workspace build of
+commit ``e341f44`` (release 1.3; ``make
 own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
 ``make prove``). The clock tree report's bad input was seen to fail again on
 release 1.1's build, after its estimate mode had first let it pass. The power
