@@ -9,44 +9,171 @@ buffers. It runs on ``clk`` and ``ring_clk`` in two modes, ``func`` and
 
 ``make handoff`` gathers every view of the final layout in ``build/handoff``,
 after the flow has built the final stage and the views. Figures below come
-from the build of commit c5ff4b2 and the sign-off run of that build, through
-``make handoff`` on that build. Release 1.2 changed none of them beyond the
-rounding of their last digit (Release 1.2). The script ``scripts/handoff_figures.py``
-writes the same tables to ``figures.rst`` in the folder, and they are
-refreshed from there when the layout changes.
+from the workspace build of commit ``e341f44`` and the sign-off run of that
+build, through ``make handoff`` on that build. The script
+``scripts/handoff_figures.py`` writes the same tables to ``figures.rst`` in the
+folder, and they are refreshed from there when the layout changes.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1's layout with one functional ECO inside
-``itm_frame_timing``: a frame whose last line is a single pair now ends with
-its replayed line and ``pix_out_eof`` (doc/interface.rst, Pixel stream). For
-the top the block is otherwise the same.
+Release 1.3 is a new layout, built again from the current RTL. The die, the
+rows, the SRAM placement and the power grid are those of release 1.2, and so
+are the pins on the south and north edges. The west and east pins are placed
+again from the new placement, and the top must connect the scaler and the
+compositor to their new positions. The 177 clock gates of the RTL are copied
+at the clock tree stage, one copy for each group of nearby registers, and each
+of the 648 copies drives its registers with no buffer below it. In sign-off
+the mean ``clk`` arrival at SS falls to 276.5 ps (361.8 ps in release 1.2) and
+the skew to 51.9 ps (58.1 ps). Setup closes at +31.1 ps at SS (+30.0 ps) and
+hold at +10.4 ps at FF in both modes (+14.9 ps).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Change from release 1.1
+     - Change from release 1.2 (release 1.2 figures in parentheses)
    * - ``itm.lef``
-     - none: outline, pins and obstructions are identical
+     - The outline, the obstructions, the ``VDD`` and ``VSS`` straps and the
+       pins on the south and north edges (``clk``, ``fab_in_*``,
+       ``fab_out_*``) are identical. 173 of the 178 west pins and all 84 east
+       pins lie elsewhere on their edge, on the same layer and with the same
+       shape, up to 15.36 um (west) and 43.78 um (east) from their release 1.2
+       position, and their order along the edge has changed. The west pins
+       span y 13.88 to 56.51 um (11.00 to 56.51) and the east pins y 3.23 to
+       88.57 um (3.52 to 94.91).
    * - ``itm.gds``
-     - one AO21 (``eco_replay_armed``) at (116.532, 55.620) um, two fill cells
-       beside it and the wires of four nets inside the block
+     - A new layout, on the die, rows, SRAM placement and power grid of
+       release 1.2.
    * - ``itm.v``, ``itm_pg.v``
-     - the AO21 and its output net ``eco_replay_armed_next``
+     - A new netlist of 66,851 placed cells. The clock gates are 538
+       ``ICGx4_ASAP7_75t_R`` and 110 ``ICGx8DC_ASAP7_75t_R`` (177
+       ``ICGx1_ASAP7_75t_R``). Each SRAM clock pin is still fed from the
+       register tree ahead of the registers, and the six now arrive 46 ps
+       before the ungated trunk's mean at SS and 9 ps before it at FF (44 ps
+       before and 7 ps after), estimates on the typical-only SRAM model.
    * - ``itm.spef``
-     - the parasitics of those four nets
+     - The parasitics of the new layout.
    * - ``itm_*.lib``
-     - the area grows by 0.088 um2, and no arc moves by more than 0.004 ps
+     - The ``clk`` insertion (``min_clock_tree_path`` to
+       ``max_clock_tree_path``) runs from 198.1 to 330.0 ps at SS (287.7 to
+       429.6) and from 133.6 to 204.9 ps at FF (192.1 to 263.7). The
+       ``ring_clk`` insertion is within 4.1 ps of release 1.2. The port arcs
+       move as in the table below, and the area is 17,487.3 um2 (18,400.7).
    * - ``itm_*.sdc``
-     - only the header, which names the layout; the reference registers are
-       the same
+     - New reference registers at every corner, with mean ``clk`` arrivals
+       of 276.5, 205.7 and 165.4 ps at SS, TT and FF (361.8, 268.1 and
+       214.5). The ``ring_clk`` reference is
+       ``u_ring_node.capture_data[11]_reg/CLK`` at every corner. The source
+       SDC and the budgets are unchanged, and the files differ from those of
+       release 1.2 only in the header and the reference pins.
    * - ``itm_scan_chains.txt``
-     - none
+     - A new order. The ``clk`` chains hold 1163 to 1215 flops (1163 to
+       1231), and chain 7 holds 193 flops, 51 of them on the falling edge, as
+       before. A load or an unload takes 1215 periods (1231).
 
-The port timing, the clock insertion, the pins and the supply figures of the
-sections below hold for release 1.2 as written.
+The ``clk`` arcs of the models follow the shorter insertion. Clock-to-output
+comes 55 to 116 ps earlier at SS, and the hold of ``pix_in_*`` and
+``fab_in_*`` falls by about 70 ps. The setup of ``fab_in_*`` rises by 102 ps
+at SS, while that of ``pix_in_*`` falls by 21 ps and is negative at FF. The
+``scan_in[6:0]`` inputs need 150 ps less hold and 86 ps more setup at SS. The
+worst figures of the function models, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS, 1.2
+     - SS, 1.3
+     - FF, 1.2
+     - FF, 1.3
+   * - ``pix_in_*``
+     - setup
+     - 77.9
+     - 56.8
+     - 3.6
+     - -6.4
+   * - ``pix_in_*``
+     - hold
+     - 231.1
+     - 162.1
+     - 154.7
+     - 112.3
+   * - ``pix_out_*``
+     - clock-to-output max
+     - 554.6
+     - 439.7
+     - 311.4
+     - 247.8
+   * - ``pix_out_*``
+     - clock-to-output min
+     - 473.0
+     - 375.5
+     - 274.4
+     - 219.7
+   * - ``fab_in_*``
+     - setup
+     - -45.1
+     - 57.0
+     - -1.3
+     - 9.4
+   * - ``fab_in_*``
+     - hold
+     - 248.5
+     - 176.7
+     - 155.8
+     - 117.7
+   * - ``fab_out_*``
+     - clock-to-output max
+     - 528.5
+     - 473.1
+     - 298.4
+     - 261.8
+   * - ``fab_out_*``
+     - clock-to-output min
+     - 472.4
+     - 395.0
+     - 272.7
+     - 228.2
+   * - ``rst_n`` to ``clk``
+     - setup
+     - -291.2
+     - -198.2
+     - -185.7
+     - -129.4
+   * - ``scan_in[6:0]``
+     - setup
+     - 145.8
+     - 231.4
+     - 16.4
+     - 62.6
+   * - ``scan_in[6:0]``
+     - hold
+     - 123.4
+     - -26.2
+     - 107.6
+     - 20.3
+   * - ``scan_out[6:0]``
+     - clock-to-output max
+     - 580.0
+     - 464.3
+     - 337.2
+     - 262.0
+   * - ``scan_out[6:0]``
+     - clock-to-output min
+     - 494.6
+     - 382.2
+     - 279.1
+     - 229.7
+
+The ``ring_clk`` arcs move by 17.2 ps or less, except the latest
+``scan_out[7]`` arc at SS, which comes 30.3 ps earlier (857.8 ps against
+888.1 ps). The shift models still equal the function models.
+
+The static drop estimate rises to 2.90% on ``VDD`` and 2.97% on ``VSS`` (2.52%
+and 2.35%), close to the block's 3% limit, with the worst point now beside the
+SRAM clock buffers at the north edge.
 
 Hand-off folder
 ---------------
@@ -120,7 +247,8 @@ gate, and with it the arcs of five scan inputs and three scan outputs. The
 views stage therefore reads its own copies of the sequential libraries, with
 the condition of that arc removed. The function models are the same either
 way. In the run above the shift models came out equal to the function models,
-but for differences under 0.01 ps in the insertion delay of ``clk``.
+but for differences under 0.001 ps in the insertion delay of ``clk`` and under
+0.04 ps in the hold constraints of three ``ring_in_data`` bits at FF.
 
 What the models hold and what they leave out:
 
@@ -170,20 +298,20 @@ the run above each pin is the one that sign-off chose at the same corner.
      - ``ring_clk`` register clock pin
      - Mean arrival (ps)
    * - SS
-     - ``u_fabric_pipe.stage_out_data[285]_reg/CLK``
-     - 361.8
-     - ``u_ring_node.result_data[17]_reg/CLK``
-     - 105.3
+     - ``u_pixel_linebuf.center_y[7]_reg_clone2/CLK``
+     - 276.5
+     - ``u_ring_node.capture_data[11]_reg/CLK``
+     - 100.0
    * - TT
-     - ``u_table_bank.matrix[71]_reg_clone1/CLK``
-     - 268.1
-     - ``u_ring_node.result_data[22]_reg/CLK``
-     - 74.6
+     - ``u_shadow_bank.g_chroma[35].chroma_word[9]_reg/CLK``
+     - 205.7
+     - ``u_ring_node.capture_data[11]_reg/CLK``
+     - 70.8
    * - FF
-     - ``g_lane[1].u_lane.u_chroma.stage06_chroma_cr[6]_reg/CLK``
-     - 214.5
-     - ``u_ring_node.result_data[22]_reg/CLK``
-     - 58.0
+     - ``u_pixel_linebuf.g_bank[1].g_position[1].slot_pair[41]_reg/CLK``
+     - 165.4
+     - ``u_ring_node.capture_data[11]_reg/CLK``
+     - 55.2
 
 Both modes chose the same registers. ``scripts/views_check.py`` reads each
 handed-off file in plain ``sta`` with ``/opt/signoff`` refused, and requires
@@ -209,12 +337,12 @@ its neighbours, and the top must keep those sides free for them.
      - M4
      - ``pix_in_*``, ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``rst_n``,
        ``ring_rst_n``, ``scan_en``, ``scan_in``
-     - y 11.00 to 56.51
+     - y 13.88 to 56.51
      - the scaler, which abuts, and the ring nodes before and after
    * - east
      - M4
      - ``pix_out_*``, ``scan_out``
-     - y 3.52 to 94.91
+     - y 3.23 to 88.57
      - the compositor
    * - south
      - M5
@@ -256,40 +384,40 @@ clock port.
      - ``ring_clk`` max (ps)
    * - func
      - SS
-     - 287.7
-     - 429.6
-     - 66.4
-     - 87.0
+     - 198.1
+     - 330.0
+     - 65.5
+     - 82.9
    * - func
      - TT
-     - 229.7
-     - 311.6
-     - 49.2
-     - 64.8
+     - 163.1
+     - 249.2
+     - 49.1
+     - 60.9
    * - func
      - FF
-     - 192.1
-     - 263.7
-     - 39.8
-     - 52.9
+     - 133.6
+     - 204.9
+     - 40.1
+     - 49.2
    * - shift
      - SS
-     - 287.7
-     - 429.6
-     - 66.4
-     - 87.0
+     - 198.1
+     - 330.0
+     - 65.5
+     - 82.9
    * - shift
      - TT
-     - 229.7
-     - 311.6
-     - 49.2
-     - 64.8
+     - 163.1
+     - 249.2
+     - 49.1
+     - 60.9
    * - shift
      - FF
-     - 192.1
-     - 263.7
-     - 39.8
-     - 52.9
+     - 133.6
+     - 204.9
+     - 40.1
+     - 49.2
 
 Both resets are asynchronous, active low, and synchronized by the block in
 three stages. Both clocks must run during either reset. The minimum low times
@@ -361,141 +489,141 @@ same figures in the run above.
    * - ``pix_in_*``
      - ``clk`` rise
      - setup
-     - 77.9
-     - 24.6
-     - 3.6
+     - 56.8
+     - 16.7
+     - -6.4
    * - ``pix_in_*``
      - ``clk`` rise
      - hold
-     - 231.1
-     - 181.9
-     - 154.7
+     - 162.1
+     - 128.2
+     - 112.3
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 554.6
-     - 399.1
-     - 311.4
+     - 439.7
+     - 315.2
+     - 247.8
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 473.0
-     - 347.0
-     - 274.4
+     - 375.5
+     - 276.8
+     - 219.7
    * - ``fab_in_*``
      - ``clk`` rise
      - setup
-     - -45.1
-     - -26.1
-     - -1.3
+     - 57.0
+     - 12.8
+     - 9.4
    * - ``fab_in_*``
      - ``clk`` rise
      - hold
-     - 248.5
-     - 186.3
-     - 155.8
+     - 176.7
+     - 135.3
+     - 117.7
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 528.5
-     - 381.5
-     - 298.4
+     - 473.1
+     - 337.5
+     - 261.8
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 472.4
-     - 345.6
-     - 272.7
+     - 395.0
+     - 289.1
+     - 228.2
    * - ``ring_in_*``
      - ``ring_clk`` fall
      - setup
-     - -1.4
-     - -1.3
-     - -4.3
+     - -13.1
+     - -7.6
+     - -7.7
    * - ``ring_in_*``
      - ``ring_clk`` fall
      - hold
-     - 85.7
-     - 65.5
-     - 54.1
+     - 87.1
+     - 63.6
+     - 51.0
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 982.5
-     - 648.4
-     - 465.5
+     - 973.0
+     - 642.6
+     - 462.1
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 816.4
-     - 545.8
-     - 395.3
+     - 799.2
+     - 533.0
+     - 386.6
    * - ``rst_n``
      - ``clk`` rise
      - setup
-     - -291.2
-     - -225.6
-     - -185.7
+     - -198.2
+     - -156.0
+     - -129.4
    * - ``rst_n``
      - ``ring_clk`` rise
      - setup
-     - 2.4
-     - -5.8
-     - -8.3
+     - 2.0
+     - -3.8
+     - -5.1
    * - ``ring_rst_n``
      - ``ring_clk`` rise
      - setup
-     - -12.4
-     - -15.1
-     - -15.1
+     - -26.9
+     - -22.9
+     - -19.9
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - setup
-     - 145.8
-     - 57.2
-     - 16.4
+     - 231.4
+     - 119.4
+     - 62.6
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - hold
-     - 123.4
-     - 112.0
-     - 107.6
+     - -26.2
+     - 4.2
+     - 20.3
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - setup
-     - 484.5
-     - 307.4
-     - 208.9
+     - 471.7
+     - 301.1
+     - 205.8
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - hold
-     - -331.1
-     - -212.2
-     - -145.4
+     - -316.3
+     - -204.7
+     - -142.5
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output max
-     - 580.0
-     - 422.1
-     - 337.2
+     - 464.3
+     - 334.1
+     - 262.0
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output min
-     - 494.6
-     - 359.6
-     - 279.1
+     - 382.2
+     - 285.1
+     - 229.7
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 888.1
-     - 592.8
-     - 433.6
+     - 857.8
+     - 586.9
+     - 437.3
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 865.3
-     - 590.3
-     - 430.5
+     - 851.8
+     - 582.2
+     - 429.8
 
 Scan
 ----
@@ -517,23 +645,23 @@ chain, with the flops that hold their bit inverted, is listed in
      - Falling-edge flops
    * - 0
      - ``clk``
-     - 1168
+     - 1166
      - 0
    * - 1
      - ``clk``
-     - 1166
+     - 1163
      - 0
    * - 2
      - ``clk``
-     - 1206
+     - 1215
      - 0
    * - 3
      - ``clk``
-     - 1231
+     - 1204
      - 0
    * - 4
      - ``clk``
-     - 1190
+     - 1177
      - 0
    * - 5
      - ``clk``
@@ -558,13 +686,13 @@ A shift runs as follows:
    the chain's clock is low, after its falling edge. A bit driven in one low
    phase then leaves ``scan_out`` in the low phase as many periods later as
    the chain has flops, although chain 7 holds falling-edge flops.
-#. The longest chain sets the length of a load or an unload, 1231 periods
-   (12.31 us).
+#. The longest chain sets the length of a load or an unload, 1215 periods
+   (12.15 us).
 
 ``scripts/scan_flush.py`` simulates this on the final netlist. On the final
-netlist of the build of commit c5ff4b2, with the chain list of its clock tree
-stage, every chain returned the bit true (not inverted) after its length, with
-both resets held high, in 2528 shifts.
+netlist of the workspace build of commit ``e341f44``, with the chain list of its
+clock tree stage, every chain returned the bit true (not inverted) after its
+length, with both resets held high, in 2496 shifts.
 
 Supply
 ------
@@ -662,17 +790,17 @@ sessions (SRAM paths).
    * - Power, ``test=workload``, ``func`` at TT
      - mW
    * - SRAMs (six)
-     - 28.96
+     - 28.97
    * - clock tree
-     - 4.19
+     - 4.83
    * - registers
-     - 4.25
+     - 4.23
    * - logic
-     - 9.49
+     - 8.60
    * - total
-     - 46.90
+     - 46.62
    * - leakage, within the total
-     - 0.85
+     - 0.84
 
 .. list-table::
    :header-rows: 1
@@ -682,13 +810,13 @@ sessions (SRAM paths).
      - Static drop (mV)
      - Worst at (um)
    * - ``VDD``
-     - 2.52
-     - 17.7
-     - (70.767, 123.12)
+     - 2.90
+     - 20.3
+     - (70.47, 142.02)
    * - ``VSS``
-     - 2.35
-     - 16.4
-     - (70.767, 123.39)
+     - 2.97
+     - 20.8
+     - (70.47, 142.29)
 
 The worst slack of the paths that start or end at an SRAM pin:
 
@@ -701,28 +829,28 @@ The worst slack of the paths that start or end at an SRAM pin:
      - Hold (ps)
    * - func
      - SS
-     - 386.7
-     - 80.8
+     - 392.6
+     - 66.2
    * - func
      - TT
-     - 597.4
-     - 67.5
+     - 589.6
+     - 41.2
    * - func
      - FF
-     - 636.1
-     - 18.0
+     - 679.1
+     - 15.8
    * - shift
      - SS
-     - 9116.7
-     - 80.8
+     - 9122.6
+     - 66.2
    * - shift
      - TT
-     - 9327.4
-     - 67.5
+     - 9319.6
+     - 41.2
    * - shift
      - FF
-     - 9366.1
-     - 18.0
+     - 9409.1
+     - 15.8
 
 The hold margin at FF is the smallest, as the SRAM keeps its typical timing
 while the cells around it speed up.

@@ -87,6 +87,24 @@ gate.
    FAIL  drc          3 of 4 items passed, 880 s
            fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances ...' at (150.39, 34.46) in itm, (78.30, 34.46) in itm
 
+Pins
+----
+
+The outline, the SRAM placement, the power grid and the south and north pins
+(``clk``, ``fab_in_*``, ``fab_out_*``) are those of release 1.2, since the
+floorplan stage and the fixed pin script place them by rule. The west and east
+pins are not. The place stage places them with ``place_pins`` from a first
+global placement, within their edge regions, and the new synthesis and
+placement moved the registers behind them. Against release 1.2's abstract,
+173 of the 178 west pins and all 84 east pins lie elsewhere on their edge, up
+to 15.36 um (west) and 43.78 um (east) away, in another order
+(doc/integration.rst, Release 1.3). No report of this build asked for that
+change, so it breaks the rule that the pins stay as in release 1.2, and the
+top must connect the scaler and the compositor to the new positions. The fix
+for the next build is a pin list written from release 1.2's DEF by a committed
+script and placed with ``place_pin`` ahead of global placement. It was not
+built in this release.
+
 Release 1.2 against release 1.3
 -------------------------------
 

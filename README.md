@@ -124,6 +124,12 @@ Closed in release 1.3:
 
 Open points:
 
+- 173 of the 178 west pins and all 84 east pins moved along their edge, up to
+  44 um, against release 1.2, because the place stage places them again from
+  the new placement. No report asked for the change, and the top must connect
+  to the new positions (doc/integration.rst, Release 1.3). The next build
+  holds them with a pin list taken from release 1.2's layout
+  (runs/release_1.3.rst, Pins).
 - 17.65 mW of standard cells against 16.5 mW, after three attempts. The
   placement buffers fell from 2.70 to 0.40 mW, but their drivers and the
   longer wires took back most of it, and the tree that feeds the 648 gate
