@@ -1,22 +1,13 @@
-Stage balance of the release 1.2 build
+Stage balance of the release 1.3 build
 ======================================
-
-``make records`` on the patched layout of release 1.2 (workspace build of
-commit ``2128782``, ``patched/itm.odb`` and
-``patched/itm.spef``) gave every figure of this record again, to the last
-digit: ``reports/stage_report.txt``, ``reports/worst_paths.txt`` and
-``reports/slack_compare.txt`` equal those of release 1.1 apart from the file
-names in their headers. The functional ECO adds one cell off these paths
-(runs/eco_functional.rst). The text below describes release 1.1's build, from
-which the figures were first taken.
 
 The fixed-latency path of the block has ten arithmetic stages, ``stage01``
 to ``stage10``, whose registers carry the stage number in their names. Each
 stage is sized so that none carries more than 250 ps more setup slack than the
 tightest one (Tarantella-ITM specification, Pipeline). The table gives the
 worst setup slack at the D pins of each stage's registers on the final layout
-of the build of commit ``c5ff4b2`` (release 1.1), at SS in ``func`` on
-extracted parasitics.
+of the workspace build of commit ``e341f44`` (release 1.3), a new build of
+the layout from the current RTL, at SS in ``func`` on extracted parasitics.
 
 Stage table
 -----------
@@ -27,8 +18,9 @@ the table to ``reports/stage_report.txt``. The sign-off column is the least
 setup slack over the same D pins in the slack list of sign-off's ``func`` SS
 session (``timing/func/SS/sta.tsv``) of the sign-off run of that build. It was
 taken with a one-off command that picks the D pins by the stage number in the
-register name, as the script does, and finds the same endpoint count in every
-stage.
+register name, as the script does. It finds the same endpoint count and the
+same worst pin as the script in every stage. The last column repeats the
+worst slack of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -39,80 +31,102 @@ stage.
      - Worst (ps)
      - Sign-off (ps)
      - Over tightest (ps)
+     - Release 1.2 (ps)
    * - ``stage01``
      - window filter
      - 174
+     - 36.3
+     - 36.3
+     - 5.2
      - 36.1
-     - 36.1
-     - 6.1
    * - ``stage02``
      - window filter
-     - 13
+     - 10
+     - 38.3
+     - 38.3
+     - 7.2
      - 32.4
-     - 32.4
-     - 2.3
    * - ``stage03``
      - expander
      - 114
+     - 49.9
+     - 49.9
+     - 18.8
      - 31.3
-     - 31.3
-     - 1.3
    * - ``stage04``
      - expander
      - 32
+     - 38.1
+     - 38.1
+     - 7.0
      - 52.8
-     - 52.8
-     - 22.7
    * - ``stage05``
      - chroma scale
      - 252
+     - 31.1
+     - 31.1
+     - 0.0
      - 30.1
-     - 30.1
-     - 0.1
    * - ``stage06``
      - chroma scale
      - 48
+     - 196.6
+     - 196.6
+     - 165.5
      - 203.3
-     - 203.3
-     - 173.2
    * - ``stage07``
      - gain
      - 124
+     - 32.6
+     - 32.6
+     - 1.5
      - 30.1
-     - 30.1
-     - 0.0
    * - ``stage08``
      - gain
-     - 33
+     - 30
+     - 43.6
+     - 43.6
+     - 12.5
      - 48.3
-     - 48.3
-     - 18.2
    * - ``stage09``
      - colour matrix
      - 426
+     - 31.2
+     - 31.2
+     - 0.1
      - 30.1
-     - 30.1
-     - 0.0
    * - ``stage10``
      - colour matrix
      - 72
+     - 51.3
+     - 51.3
+     - 20.2
      - 35.1
-     - 35.1
-     - 5.1
 
-The tightest stage is ``stage07``, the gain partial products, at 30.1 ps.
-The loosest is ``stage06``, the chroma rounding and saturation, 173.2 ps above
-it, so the spread is within the 250 ps rule by 76.8 ps:
+The tightest stage is ``stage05``, the chroma scale rows, at 31.1 ps. The
+loosest is ``stage06``, the chroma rounding and saturation, 165.5 ps above
+it, so the spread is within the 250 ps rule by 84.5 ps:
 
 .. code-block:: text
 
-   tightest stage07 at 30.1 ps, spread 173.2 ps against 250 ps
-   STAGES PASS: spread 173.2 ps
+   tightest stage05 at 31.1 ps, spread 165.5 ps against 250 ps
+   STAGES PASS: spread 165.5 ps
 
-The tightest stage is now ``stage07`` (``stage09`` at 30.0 ps in release
-1.0), as ``stage05``, ``stage07`` and ``stage09`` end within 0.1 ps of each
-other (30.13, 30.07 and 30.10 ps in sign-off). The spread narrowed from
-183.0 ps because ``stage06`` came down from 213.0 ps to 203.3 ps.
+In release 1.2 the tightest stage was ``stage07`` at 30.1 ps and the spread
+173.2 ps. The spread narrowed because ``stage06`` came down from 203.3 ps to
+196.6 ps. The report's header line gives 31.1 ps for the whole block, and the
+worst pin of ``stage05``
+(``g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg/D``) is the
+endpoint of sign-off's worst setup path at SS. The largest moves against
+release 1.2 are in ``stage03`` (31.3 ps to 49.9 ps), ``stage10`` (35.1 ps to
+51.3 ps) and ``stage04`` (52.8 ps to 38.1 ps).
+``stage02`` and ``stage08`` count three endpoints fewer than in release 1.2,
+because the window filter's average has no clone in this build and the gained
+luma has 6 clones instead of 9 (see the record of register clones).
+The bad-input case of the own negative runs still fails on this build, with
+four delay cells ahead of
+``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[13]_reg/D`` and a spread
+of 661.9 ps.
 
 Session
 -------
@@ -272,9 +286,9 @@ cells ahead of ``g_lane[1].u_lane.u_chroma.stage05_chroma_cb_rows[5]_reg/D``:
 Not checked
 -----------
 
-Hold, the FF corner and the ``shift`` mode were not taken stage by stage.
-The sign-off column was taken from sign-off's slack list with a one-off
-command, and no script of the project makes it.
+Hold, the FF corner and the ``shift`` mode were not taken stage by stage on
+the release 1.3 build. The sign-off column was taken again from sign-off's
+slack list with a one-off command, and no script of the project makes it.
 
 The one-corner session was run directly on the release 1.0 build, not
 through ``make records`` or ``make own-checks``, and the negative case was

@@ -1,22 +1,15 @@
-Worst setup paths of the release 1.2 build
+Worst setup paths of the release 1.3 build
 ==========================================
 
-``make records`` on the patched layout of release 1.2 (workspace build of
-commit ``2128782``, ``patched/itm.odb`` and
-``patched/itm.spef``) gave every figure of this record again, to the last
-digit: ``reports/stage_report.txt``, ``reports/worst_paths.txt`` and
-``reports/slack_compare.txt`` equal those of release 1.1 apart from the file
-names in their headers. The functional ECO adds one cell off these paths
-(runs/eco_functional.rst). The text below describes release 1.1's build, from
-which the figures were first taken.
-
-The worst setup slack of the layout of the build of commit ``c5ff4b2``
-(release 1.1) is 30.0 ps at SS in ``func``. The trim stage swapped cell
-flavours on the paths under its 30 ps setup target, so the ten worst paths lie
-within 0.3 ps of one another (1.0 ps in release 1.0). Four of them end in
-``stage09``, the partial products of the colour matrix, two in ``stage05``,
-the chroma scale, one in ``stage07``, the gain, and three in the input
-register of the fabric bus, from the ``fab_in_valid`` port.
+The worst setup slack of the layout of the workspace build of commit
+``e341f44`` (release 1.3), a new build of the layout from the current RTL, is
+31.1 ps at SS in ``func``. The trim stage swapped cell flavours on the paths
+under its setup target, so the ten worst paths lie within 0.3 ps of one
+another. Six of them end in ``stage09``, the partial products of the colour
+matrix, two in ``stage05``, the chroma scale, and two in the input register of
+the fabric bus, from the ``fab_in_valid`` port. In release 1.2 the worst path
+was a ``fab_in_valid`` path at 30.03 ps. It is now a path from a clone of the
+center luma at 31.10 ps, and the ``fab_in_valid`` paths rank second and tenth.
 
 Ten worst paths
 ---------------
@@ -40,91 +33,88 @@ sessions give the same ten paths, within 0.01 ps.
      - Sign-off (ps)
      - Own (ps)
    * - 1
-     - ``fab_in_valid``
-     - port
-     - ``u_fabric_pipe.stage_in_data[123]_reg``
-     - fabric
-     - 30.03
-     - 30.03
+     - ``u_pixel_linebuf.center_y[16]_reg_clone3``
+     - line buffer
+     - ``g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg``
+     - 05
+     - 31.10
+     - 31.09
    * - 2
-     - ``u_window_filter.stage02_filter_average[0][11]_reg_clone2``
-     - 02
-     - ``g_lane[1].u_lane.u_gain.stage07_gain_rows[11]_reg``
-     - 07
-     - 30.07
-     - 30.07
+     - ``fab_in_valid``
+     - port
+     - ``u_fabric_pipe.stage_in_data[209]_reg``
+     - fabric
+     - 31.17
+     - 31.17
    * - 3
-     - ``fab_in_valid``
-     - port
-     - ``u_fabric_pipe.stage_in_data[125]_reg``
-     - fabric
-     - 30.09
-     - 30.08
+     - ``g_lane[0].u_lane.align[1].delay_chroma[19]_reg``
+     - delay
+     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][47]_reg``
+     - 09
+     - 31.22
+     - 31.22
    * - 4
-     - ``g_lane[0].u_lane.align[1].delay_chroma[12]_reg``
-     - delay
-     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][187]_reg``
+     - ``u_table_bank.matrix[72]_reg``
+     - table bank
+     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][128]_reg``
      - 09
-     - 30.10
-     - 30.10
+     - 31.23
+     - 31.23
    * - 5
-     - ``u_pixel_linebuf.center_y[5]_reg_clone1``
-     - line buffer
-     - ``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[3]_reg``
-     - 05
-     - 30.13
-     - 30.13
-   * - 6
-     - ``g_lane[1].u_lane.align[1].delay_chroma[17]_reg``
-     - delay
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][195]_reg``
+     - ``g_lane[1].u_lane.u_gain.stage08_gain_luma[7]_reg``
+     - 08
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][196]_reg``
      - 09
-     - 30.18
-     - 30.18
+     - 31.24
+     - 31.24
+   * - 6
+     - ``u_pixel_linebuf.center_y[6]_reg_clone2``
+     - line buffer
+     - ``g_lane[0].u_lane.u_chroma.stage05_chroma_cb_rows[60]_reg``
+     - 05
+     - 31.25
+     - 31.25
    * - 7
+     - ``g_lane[1].u_lane.align[1].delay_chroma[12]_reg``
+     - delay
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][220]_reg``
+     - 09
+     - 31.27
+     - 31.27
+   * - 8
+     - ``g_lane[0].u_lane.align[1].delay_chroma[3]_reg``
+     - delay
+     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][101]_reg``
+     - 09
+     - 31.29
+     - 31.29
+   * - 9
+     - ``g_lane[1].u_lane.u_gain.stage08_gain_luma[6]_reg``
+     - 08
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][16]_reg``
+     - 09
+     - 31.36
+     - 31.36
+   * - 10
      - ``fab_in_valid``
      - port
-     - ``u_fabric_pipe.stage_in_data[152]_reg``
+     - ``u_fabric_pipe.stage_in_data[208]_reg``
      - fabric
-     - 30.22
-     - 30.23
-   * - 8
-     - ``g_lane[1].u_lane.align[1].delay_chroma[21]_reg``
-     - delay
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][218]_reg``
-     - 09
-     - 30.25
-     - 30.25
-   * - 9
-     - ``u_pixel_linebuf.center_y[16]_reg``
-     - line buffer
-     - ``g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[9]_reg``
-     - 05
-     - 30.26
-     - 30.26
-   * - 10
-     - ``g_lane[1].u_lane.align[1].delay_chroma[3]_reg``
-     - delay
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][106]_reg``
-     - 09
-     - 30.27
-     - 30.27
+     - 31.39
+     - 31.39
 
 The unit of each path is that of its end register: the colour matrix of
-lane 0 or 1 (``g_lane[N].u_lane.u_matrix``) for paths 4, 6, 8 and 10, the
-chroma scale (``g_lane[N].u_lane.u_chroma``) for paths 5 and 9, the gain of
-lane 1 (``g_lane[1].u_lane.u_gain``) for path 2, and the fabric bus
-(``u_fabric_pipe``) for paths 1, 3 and 7. ``u_fabric_pipe.stage_in_data`` is
-the bus's input register, loaded while ``fab_in_valid`` is high, and carries
-no stage number. Two kinds of start register carry none either.
-``align[1].delay_chroma`` is the last plain delay register of a lane's chroma,
-which waits there for the gained luma. It is loaded with ``stage08`` and feeds
-``stage09``. ``u_pixel_linebuf.center_y`` is the center luma of the pixel line
-buffer. Both kinds were split by the clone stage (see the record of register
-clones), as was ``stage02_filter_average``, and paths 2 and 5 start at clones.
-In release 1.0 the worst path started at a clone of the table bank
-(``u_table_bank.matrix[19]_reg_clone1``, 30.03 ps), and no ``fab_in_valid``
-path was among the ten.
+lane 0 or 1 (``g_lane[N].u_lane.u_matrix``) for paths 3, 4, 5, 7, 8 and 9,
+the chroma scale (``g_lane[N].u_lane.u_chroma``) for paths 1 and 6, and the
+fabric bus (``u_fabric_pipe``) for paths 2 and 10.
+``u_fabric_pipe.stage_in_data`` is the bus's input register, loaded while
+``fab_in_valid`` is high, and carries no stage number. Three kinds of start
+register carry none either. ``align[1].delay_chroma`` is the last plain delay
+register of a lane's chroma, which waits there for the gained luma. It is
+loaded with ``stage08`` and feeds ``stage09``. ``u_pixel_linebuf.center_y``
+is the center luma of the pixel line buffer, and ``u_table_bank.matrix``
+holds the colour matrix coefficients. All three kinds were split by the clone
+stage (see the record of register clones), and paths 1 and 6 start at clones.
 
 Flow against sign-off
 ---------------------
@@ -135,41 +125,43 @@ flow's reports, and compares their slack. Paths are paired by endpoint, and by
 startpoint where an endpoint has several (a crossing's bound beside its
 clock's check). The flow's reports are in OpenSTA's end format, which names no
 startpoint, so ``flow_paths.tcl`` writes a summary of the same paths beside
-each. In ``shift`` the ten worst setup paths at SS include eight such
+each. In ``shift`` the ten worst setup paths at SS include nine such
 endpoints, and without the summaries they cannot be paired.
 
 The own sessions of ``flow_paths.tcl`` load one corner each, read the SPEF
 ahead of the SDC as sign-off does, and read the flow's run-time copy of the
 sequential Liberty, in which the clock gates' falling CLK-to-GCLK arc has no
 ``(ENA) + (!ENA * SE)`` condition, as in sign-off's own copy. On the build of
-commit ``c5ff4b2`` (release 1.1) they match sign-off within 0.01 ps on all 40
+commit ``e341f44`` (release 1.3) they match sign-off within 0.01 ps on all 40
 paths. The worst hold paths at FF are scan links between registers in both
 modes, and no input port is among the ten:
 
 .. code-block:: text
 
    mode   check  corner  flow (ps)   sign-off     diff  endpoint                                                         startpoint
-   func   setup  SS          30.03      30.03    -0.00  u_fabric_pipe.stage_in_data[123]_reg/D                           fab_in_valid
-   func   hold   FF          14.90      14.90     0.00  u_pixel_linebuf.center_cb[11]_reg/SI                             u_pixel_linebuf.center_cr[19]_reg/QN
-   shift  setup  SS          80.58      80.58    -0.00  u_ring_node.capture_addr[15]_reg/SI                              scan_in[7]
-   shift  hold   FF          14.90      14.90     0.00  u_pixel_linebuf.center_cb[11]_reg/SI                             u_pixel_linebuf.center_cr[19]_reg/QN
+   func   setup  SS          31.09      31.10    -0.01  g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg/D       u_pixel_linebuf.center_y[16]_reg_clone3/QN
+   func   hold   FF          10.40      10.39     0.01  u_table_bank.matrix[54]_reg_clone1/SI                            u_table_bank.matrix[55]_reg/QN
+   shift  setup  SS          92.81      92.81     0.00  u_ring_node.capture_addr[10]_reg/SI                              scan_in[7]
+   shift  hold   FF          10.40      10.39     0.01  u_table_bank.matrix[54]_reg_clone1/SI                            u_table_bank.matrix[55]_reg/QN
    SLACK COMPARE PASS: 40 paths within 1.0 ps
 
 On the ``309ec32`` build the same sessions read the kit's Liberty. There no
 rising clock edge reached the gated registers once ``scan_en`` was held at 1,
 the port budgets' reference register moved, and the ten worst ``shift`` hold
 paths at FF, all from input ports, came out 14.1 ps over sign-off's. On the
-builds of release 1.0 and 1.1 no input port is among the ten worst hold
+builds of releases 1.0, 1.1 and 1.3 no input port is among the ten worst hold
 paths, so the comparison does not show the port paths with the run-time copy.
 
 The final stage still loads SS and FF together and reads the SDC before the
 SPEF, so its reference register is picked on clock arrivals without
-parasitics. Its own worst setup at SS, 23.5 ps, is on ``fab_in_valid`` to
-``u_fabric_pipe.stage_in_data[123]_reg``, the path that sign-off puts at
-30.0 ps as its worst (release 1.0: 20.7 ps to ``stage_in_data[157]_reg``,
-37.2 ps in sign-off). Its worst hold at FF, 14.9 ps, is sign-off's worst hold
-path, the scan link from ``u_pixel_linebuf.center_cr[19]_reg`` into
-``u_pixel_linebuf.center_cb[11]_reg``.
+parasitics. Its own worst setup at SS, 31.1 ps, is on sign-off's worst path,
+from ``u_pixel_linebuf.center_y[16]_reg_clone3`` to
+``g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg``. It gives the
+``fab_in_valid`` path to ``u_fabric_pipe.stage_in_data[209]_reg`` 31.6 ps,
+where sign-off gives 31.17 ps. Its worst hold at FF, 7.6 ps, is a port path,
+``fab_in_data[247]`` into ``u_fabric_pipe.stage_in_data[247]_reg``, which
+sign-off puts at 13.53 ps. In release 1.2 its worst hold at FF, 14.9 ps, was
+sign-off's worst hold path.
 
 Not checked
 -----------
