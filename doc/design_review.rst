@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone. Each reviewer
+The plan was reviewed twice against the requirements alone, and its clock
+tree, scan and timing closure again when release 1.3 split the clock gates. Each reviewer
 worked concrete cases through it and reported only faults shown by a failing
 case. The table keeps each finding, the fix now in the specification and the
 test or run that covers it. Bench runs are named by their plusargs.
@@ -143,3 +144,45 @@ test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - A compute reset loads the pass-through set into the shadow bank too.
      - ``test=passthrough`` (``partial_update`` case)
+   * - 17
+     - The balance sizes its first delay cells at 18 ps, but a ``BUFx2`` that
+       drives a gate copy's CLK pin measures 34 ps (47 ps into ``ICGx8DC``),
+       no cell fits a gap under about 22 ps, and a late branch is never
+       corrected. On release 1.3, 331 of 648 branches end outside the 6 ps
+       tolerance (up to +30.0 ps and down to -19.4 ps), and the 205 delay
+       cells draw 0.49 mW.
+     - medium
+     - Not fixed in release 1.3, whose skew is 51.9 ps against 60 ps. The next
+       build sizes each delay cell from its measured load and moves a late
+       copy's clock input to an earlier tap of the gate tree.
+     - sign-off ``clocks`` and the clock-skew goal, ``scripts/clock_tree_report.tcl``
+   * - 18
+     - The 30 um span splits small gates into copies of one to five
+       registers (184 copies hold 496 registers, 44 copies one register), and
+       a gate copy's CLK pin loads the gate tree with 2.1 fF (5.6 fF for
+       ``ICGx8DC``) every cycle, so these copies cost about 0.30 mW with
+       0.24 mW more in their delay cells.
+     - medium
+     - Not fixed in release 1.3. The next build merges a group of fewer than
+       six registers into its nearest sibling where the sibling stays within
+       20 registers and the slew limit, and weighs the power of each split.
+     - sign-off ``power`` and the standard cells' power goal,
+       ``scripts/power_breakdown.py``
+   * - 19
+     - The ECO stage's setup half ends at +10.3 ps on its estimates and reads
+       -1.4 ps once the hold half is routed and extracted, so the trim stage
+       alone closes setup to the kept 30 ps.
+     - low
+     - The specification now says so (Timing closure). Sign-off reads +31.1 ps
+       at SS.
+     - sign-off ``slack``, the trim stage's log
+   * - 20
+     - Figures of the specification stated release 1.1's tree: about 740
+       gates, the SRAM clock pins 7 ps late at FF, and a 20 ps offset of the
+       flow's mean arrival in ``shift``.
+     - low
+     - Restated from the release 1.3 build: 648 gates, the SRAM pins 29 ps
+       early to 15 ps late at FF, and over 100 ps of hold left at the scan
+       inputs.
+     - ``scripts/clock_tree_report.tcl``, sign-off ``slack`` in ``shift``
+

@@ -439,7 +439,8 @@ The registers behind a gate are cut at the median across their wider side
 until each group holds at most 20 registers and spans at most 30 um (half
 perimeter). Each group gets a copy of the gate, an ``ICGx4`` with the same
 clock, enable and test enable, placed at the group's center, and the copy
-drives its registers directly. The 177 gates of the RTL become about 740.
+drives its registers directly. The 177 gates of the RTL become 648 on the
+placement of release 1.3.
 Copies of a gate are equivalent by construction, so the netlist still matches
 the RTL register by register. The tree builder is then given the two clock
 nets alone (``-clk_nets``), so it builds the ungated register tree and a tree
@@ -468,9 +469,10 @@ An early pin takes some of that, at the cost of setup that the address and data
 paths have to spare (800 ps or more into the SRAM), and it gives the same time
 to the read paths, which start 218 ps after the SRAM's clock. Each feeder takes
 a whole tap of the register tree, and the pins sit at the far corners of the
-SRAMs, so on the build of commit ``c5ff4b2`` the pins arrive 44 ps before the
-ungated trunk's mean on average at SS, but 7 ps after it at FF, where hold is
-timed. The hold repair then covers the rest. These figures rest on the
+SRAMs, so on the build of commit ``e341f44`` the pins arrive 32 to 67 ps before
+the ungated trunk's mean at SS (46 ps on average), but between 29 ps before and
+15 ps after it at FF, where hold is timed, and both luma pins come after it
+there. The hold repair then covers the rest. These figures rest on the
 typical-only SRAM model.
 
 Scan
@@ -490,8 +492,10 @@ Hold on the chain links and the scan ports is repaired in ``shift`` after the
 clock tree, with the ring links carrying the 300 ps ``ring_clk`` hold
 uncertainty. Each scan input reaches its first flop through at least 130 ps of
 data delay at FF. In ``shift`` the clock gates' SE pin is held at 1, and the
-flow's timer then passes no edge through them, so its mean clock arrival lands
-about 20 ps later than sign-off's. The fixed delay covers that difference.
+flow's timer then passes no edge through them and leaves the gated registers
+out of its mean clock arrival. The fixed delay covers that difference, which
+was about 20 ps with the trees below the gates and is under 5 ps with the split
+gates, so it now leaves over 100 ps of hold at the scan inputs.
 
 Timing closure
 --------------
@@ -558,9 +562,11 @@ other wire stays, apart from the few that the detailed router moves aside to
 clear a violation next to a new wire (0.2% of the untouched nets). Extraction
 runs in sessions that save nothing, because it reorders every wire of the
 database it runs on and drops the router's patches, and a database saved after
-it fails routing, DRC and LVS. The margins above cover the change from
-placement estimates to routed wires on the touched nets and the swaps of the
-``trim`` stage.
+it fails routing, DRC and LVS. The hold margins above cover the change from
+placement estimates to routed wires on the touched nets. The setup margin does
+not: on the build of release 1.3 the setup half ended at +10.3 ps on its
+estimates and read -1.4 ps once the hold half was routed and extracted, and the
+``trim`` stage closed the rest.
 
 The ``trim`` stage then works on the final routing without touching it. A
 cell's LVT, RVT and SLVT flavours share their footprint and pin shapes, so a
