@@ -269,6 +269,11 @@ clock.
 
 What limits the figure now is the clock network, 4.83 mW, of which the gate
 tree is the largest part, and the data switching of the lanes' matrix units.
+Two parts of the clock network have a cause in the flow and no change of the
+RTL. The 205 delay cells of the balance draw 0.49 mW, and many are sized too
+small to close their branch. The 184 copies of five registers or fewer, made by
+the 30 um span, cost about 0.30 mW in their own power and load on the gate
+tree (doc/design_review.rst, findings 17 and 18).
 The registers on the ungated clock remain the candidate with a cause that the
 breakdown shows: on this layout the fabric pipe's 576 data registers draw
 0.997 mW and would save about 0.55 mW with their own clock buffers if gated on
