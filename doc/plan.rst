@@ -330,34 +330,36 @@ area sets the final figure. The first synthesis mapped 7,470 um2 of standard
 cells, which gave the die of 215.46 x 143.64 um (30,949 um2, against a limit of
 31,000 um2) at 54.3%. The outline is fixed from there on.
 
-The block places about 80,000 cells at ``LANES = 2``. The first plan gave
+The block places about 67,000 cells at ``LANES = 2``. The first plan gave
 about 50,000, which counted the mapped logic and flops but not what scan,
-the clock tree and hold repair add. Synthesis maps about 60,000 cells (60,255
+the clock tree and hold repair add. Synthesis maps about 60,000 cells (59,776
 on the frozen RTL). Each flop that gains a scan multiplexer becomes ``SDFHx1``,
 whose only output is ``QN``, so an inverter restores the polarity where a
-load needs it. The clock tree with its 177 gates, and the buffers of
-placement and repair, follow. Hold cells are the largest addition, mostly on
-scan links and on the ``ring_clk`` chain. Two lanes are kept,
+load needs it. The clock tree with its 648 gate copies, and the buffers of
+repair, follow. Hold cells are the largest addition, mostly on functional
+paths and on the ``ring_clk`` chain. Two lanes are kept,
 because one lane would give 1 Gpixel/s, under the 1.19 Gpixel/s of 4K120 with
-blanking. The final database of the build of commit ``c5ff4b2`` (release 1.1)
-holds these placed cells (``make cell-kinds``, ``scripts/cell_kinds.tcl``):
+blanking. Releases 1.0 to 1.2 placed 77,000 to 80,000 cells, with about 9,000
+buffers kept from the timing-driven passes of global placement. The final
+database of the build of commit ``e341f44`` (release 1.3) holds these placed
+cells (``make cell-kinds``, ``scripts/cell_kinds.tcl``):
 
 ================================  =======  =======  =========
 Kind                              Cells    Share    Area um2
 ================================  =======  =======  =========
-flops                               8,336    10.8%    3,043.1
-register clones                       147     0.2%       56.1
-inverters behind QN-only flops      4,129     5.4%      185.8
-clock buffers and gates             1,759     2.3%      371.8
-hold cells                          7,814    10.2%      797.4
-port and ``scan_en`` buffers        1,277     1.7%      149.2
-placement and repair buffers        8,973    11.7%      795.9
-logic                              44,529    57.9%    4,754.1
-total                              76,964   100.0%   10,153.3
+flops                               8,336    12.5%    3,044.4
+register clones                       111     0.2%       42.4
+inverters behind QN-only flops      4,064     6.1%      182.9
+clock buffers and gates             1,263     1.9%      332.6
+hold cells                          4,203     6.3%      428.9
+port and ``scan_en`` buffers        1,480     2.2%      160.3
+placement and repair buffers          729     1.1%      131.6
+logic                              46,665    69.8%    4,912.6
+total                              66,851   100.0%    9,235.7
 ================================  =======  =======  =========
 
 Taps (4,214), fill and decap cells and the six SRAMs are not counted. The
-standard cells and the SRAMs fill 63% of the core after routing.
+standard cells and the SRAMs fill 60% of the core after routing.
 
 =================  ==============================================================================
 Region             Contents
