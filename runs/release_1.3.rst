@@ -102,8 +102,12 @@ to 15.36 um (west) and 43.78 um (east) away, in another order
 change, so it breaks the rule that the pins stay as in release 1.2, and the
 top must connect the scaler and the compositor to the new positions. The fix
 for the next build is a pin list written from release 1.2's DEF by a committed
-script and placed with ``place_pin`` ahead of global placement. It was not
-built in this release.
+script and placed with ``place_pin`` ahead of global placement. A trial of the
+place stage that way, on this release's floorplan database, held all 843 pins
+at release 1.2's places. It gave -16.1 ps of worst setup and -395.9 ps of total
+negative slack on estimates, against -10.6 and -255.2 ps with the pins placed
+from the placement, and 66,938 placed cells. It was not taken past placement,
+so release 1.3 carries the moved pins.
 
 Release 1.2 against release 1.3
 -------------------------------
