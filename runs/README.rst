@@ -445,3 +445,8 @@ candidate above. The bench passes its 15 items on RTL and netlists, coverage
 and the mutant scores are unchanged (99.7% of lines, 98.9% of branches, 29 of
 30 and 19 of 20), and the mutant of the changed line is caught. The RTL is
 frozen again at ``37b242f``.
+
+Release 1.3 keeps that RTL and changes the flow from placement on. Its whole
+sign-off run is that of the release 1.3 candidate above, on which the bench,
+coverage and mutant figures are unchanged.
+
