@@ -6,6 +6,59 @@ release 1.2 with no ECO base. It meets every check of the sign-off and three
 of the four goals that release 1.1 left open. The standard cells' power stays
 open after its third attempt.
 
+Release build
+-------------
+
+A fresh clone of ``e341f44``, beside the workspace so that ``lock`` compares
+the limits, with an empty build folder and an empty ``HOME``, was built with
+one ``make NUM_THREADS=8 CI_CORES=10``. That ran every stage from synthesis of
+``rtl/`` to the final database, the views, the whole sign-off, the project's
+own checks, the records, the hand-off folder and the negative runs, and exited
+0 after 6,259 s. ``signoff run signoff/itm.toml --release`` then ran in the
+same clone in 521 s, and ``git status --porcelain`` was empty after both, so
+the build changed no tracked file.
+
+.. code-block:: text
+
+   SIGNOFF OPEN itm (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults   (make)
+   negative: 19 of 19 checks failed as expected                                                                         (make)
+   PASS  lock         3 of 3 items passed, 0 s                                                                            (--release)
+   PASS  equiv        6 of 6 items passed, 137 s
+   PASS  rtl          6 of 6 items passed, 428 s
+   PASS  drc          3 of 3 items passed, 462 s
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail standard_cell_power_mw: 17.655 (at most 16.5) [open: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL itm (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``--release`` fails on the power goal alone, which ``signoff/pending`` lists,
+since a release takes no open row. The release is therefore not signed off.
+Every stage database, DEF and netlist from the clone stage on is
+byte-identical to that of the workspace build, whose sign-off run gave the
+figures below. The place stage's DEF differs in the orientation of two hold
+cells (``scan_hold19601`` and ``scan_hold20128``), and the clone stage's
+database is identical again. The hand-off folder holds 20 files and passed the
+views check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (s)
+   * - synth, floorplan, place, clone
+     - 41, 18, 640, 70
+   * - cts, route
+     - 252, 1,391
+   * - eco, trim, final
+     - 1,370, 295, 100
+   * - views (six sessions)
+     - 308
+
+CI (``.ci/run``, which runs ``make ci``) in a clean clone of ``66b5c76``, whose
+flow differs from ``e341f44`` only in the trim stage, gave 6 passed and 0
+failed with four threads. Releases 1.0, 1.1 and 1.2 stay buildable from
+``d981e86``, ``c5ff4b2`` and ``146db65`` in the same way.
+
 Changes
 -------
 

@@ -31,8 +31,14 @@ The hold cells number 4,203 against 6,000. The standard cells' power on the
 workload is still open at 17.65 mW against 16.5 mW after its third attempt,
 and stands in `signoff/pending` with its figure and cause. The margins of
 release 1.2 are kept: setup +31.1 ps at SS, hold +10.4 ps at FF in both modes.
-The figures below come from the sign-off run of the workspace build of commit
-`e341f44` (runs/release_1.3.rst). The RTL is frozen at `37b242f`.
+One `make` in a fresh clone of `e341f44`, from an empty build folder, built the
+layout, the views and the hand-off folder, ran the whole sign-off (SIGNOFF
+OPEN, 28 passed, `lock` and `record` among them), the project's own checks and
+their 19 negative runs, and exited 0 in 6,259 s. `signoff run --release` then
+failed on the power goal alone, and the build changed no tracked file. The
+figures below come from the sign-off run of the workspace build of commit
+`e341f44`, whose databases from the clone stage on equal the clean build's
+(runs/release_1.3.rst). The RTL is frozen at `37b242f`.
 
 Three changes make the release (runs/release_1.3.rst):
 
