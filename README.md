@@ -29,8 +29,9 @@ clock arrival (276.5 ps against 300 ps, with 51.9 ps of skew), the placed
 cells (66,851 against 75,000) and the cell area (9,235.7 um2 against 9,900 um2).
 The hold cells number 4,203 against 6,000. The standard cells' power on the
 workload is still open at 17.65 mW against 16.5 mW after its third attempt,
-and stands in `signoff/pending` with its figure and cause. The margins of
-release 1.2 are kept: setup +31.1 ps at SS, hold +10.4 ps at FF in both modes.
+and stands in `signoff/pending` with its figure and cause. Setup keeps the
++30 ps margin of release 1.2 (+31.1 ps at SS), and hold is +10.4 ps at FF in
+both modes, above the ECO stage's 5 ps margin.
 One `make` in a fresh clone of `e341f44`, from an empty build folder, built the
 layout, the views and the hand-off folder, ran the whole sign-off (SIGNOFF
 OPEN, 28 passed, `lock` and `record` among them), the project's own checks and
