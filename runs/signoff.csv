@@ -10,9 +10,9 @@ itm,exceptions,16
 itm,hold_slack_ns,0.010395
 itm,max_delays_ns,1
 itm,period_ns,1
-itm,power_mw,46.6202
-itm,setup_slack_ns,0.028097
-itm,standard_cell_power_mw,17.6535
+itm,power_mw,46.6212
+itm,setup_slack_ns,0.031095
+itm,standard_cell_power_mw,17.6545
 itm,synth_cells,59776
 itm,throughput_gpixel_per_s,2
 itm,timed_endpoints,37524
