@@ -54,9 +54,10 @@ views check.
    * - views (six sessions)
      - 308
 
-CI (``.ci/run``, which runs ``make ci``) in a clean clone of ``66b5c76``, whose
-flow differs from ``e341f44`` only in the trim stage, gave 6 passed and 0
-failed with four threads. Releases 1.0, 1.1 and 1.2 stay buildable from
+CI (``.ci/run``, which runs ``make ci``) gave 6 passed and 0 failed with four
+threads in clean clones of ``66b5c76``, whose flow differs from ``e341f44``
+only in the trim stage, and of ``21a8ea7``, which holds ``e341f44`` and its
+records. Releases 1.0, 1.1 and 1.2 stay buildable from
 ``d981e86``, ``c5ff4b2`` and ``146db65`` in the same way.
 
 Changes
