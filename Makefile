@@ -24,7 +24,7 @@ MODES := flow/lib/modes.tcl constraints/itm_shift.sdc
 
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/itm/setup.tcl
 FLOORPLAN_INPUTS := $(B)/synth/itm.v flow/floorplan.tcl flow/itm/floorplan.tcl flow/itm/pins.tcl $(COMMON)
-PLACE_INPUTS := $(B)/floorplan/itm.odb flow/place.tcl flow/lib/scan.tcl flow/itm/pins.tcl $(COMMON)
+PLACE_INPUTS := $(B)/floorplan/itm.odb flow/place.tcl flow/lib/scan.tcl flow/itm/pins.tcl flow/itm/pins_release_1.2.tsv $(COMMON)
 CLONE_INPUTS := $(B)/place/itm.odb flow/clone.tcl $(COMMON)
 CTS_INPUTS := $(B)/clone/itm.odb flow/cts.tcl flow/cts_hold.tcl flow/itm/clock.tcl flow/lib/clock_balance.tcl flow/lib/gate_split.tcl \
 	flow/lib/scan.tcl flow/lib/scan_leaf.tcl flow/lib/corner.tcl $(COMMON) $(MODES)

@@ -10,11 +10,10 @@ scan_replace scan_en
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_en] -buffer_name scan_en_input
 
-# pins from a first placement, then the timing-driven one
+# a first placement without the pins, then the pins of release 1.2, then the timing-driven placement
 set density 0.5
 global_placement -skip_io -density $density
-pin_constraints
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+held_pins $pin_list
 # The timing-driven passes rebuffer every net on their own estimates and would keep about 9,000
 # buffers, which drew 15% of the standard cells' power. They steer the placement alone, and the
 # repairs below add only the buffers that the placed netlist needs.
@@ -22,8 +21,6 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 
 # scan chains by location
 set links [scan_stitch 8 clk ring_clk 6000 $build/scan_chains.txt]
-pin_constraints
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 foreach net [get_nets {scan_in[*]}] {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name scan_in_buffer
 }

@@ -179,6 +179,45 @@ dict for {bit sides} $fabric_x {
 check {[dict size $fabric_x] == 289 && ![llength $unmatched]} "fab_out bit above fab_in bit for [dict size $fabric_x] bits [lrange $unmatched 0 4]"
 check {![llength $outside]} "fabric pins within about 155 to 200 um, scaled [lrange $outside 0 4]"
 
+# every signal pin where release 1.2 has it: layer, centre and size as in the generated list (the held
+# pins are FIXED here, where release 1.2 had them PLACED)
+source flow/itm/pins.tcl
+if {[info exists ::env(PIN_LIST)]} { set pin_list $::env(PIN_LIST) }
+if {![file exists $pin_list]} {
+    puts "FLOORPLAN FAIL: no $pin_list"
+    exit 1
+}
+set listed {}
+foreach row [read_pin_list $pin_list] { dict set listed [lindex $row 0] [lrange $row 1 end] }
+set moved {}
+set unlisted {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    set name [$bterm getName]
+    if {![dict exists $listed $name]} {
+        lappend unlisted $name
+        continue
+    }
+    lassign [dict get $listed $name] layer x y width height status
+    set pins [$bterm getBPins]
+    set shapes {}
+    foreach pin $pins { foreach shape [$pin getBoxes] { lappend shapes $shape } }
+    if {[llength $shapes] != 1} {
+        lappend moved "$name ([llength $shapes] shapes)"
+        continue
+    }
+    set shape [lindex $shapes 0]
+    set found [format "%s %.3f %.3f %.3f %.3f" [[$shape getTechLayer] getName] \
+        [um [expr {([$shape xMin] + [$shape xMax]) / 2.0}]] [um [expr {([$shape yMin] + [$shape yMax]) / 2.0}]] \
+        [um [expr {[$shape xMax] - [$shape xMin]}]] [um [expr {[$shape yMax] - [$shape yMin]}]]]
+    set wanted [format "%s %.3f %.3f %.3f %.3f" $layer $x $y $width $height]
+    if {$found ne $wanted} { lappend moved "$name at {$found}, listed {$wanted}" }
+}
+check {![llength $moved] && ![llength $unlisted] && $signal_pins == [dict size $listed]} \
+    "$signal_pins signal pins as in $pin_list ([dict size $listed] listed), [llength $moved] moved [lrange $moved 0 2], [llength $unlisted] unlisted [lrange $unlisted 0 2]"
+
 puts "routing"
 set high_wires 0
 foreach net [$block getNets] {

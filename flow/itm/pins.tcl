@@ -38,3 +38,32 @@ proc fixed_pins {} {
     set clock_x [snap_up [expr {[$die dx] / 2}] $m5_pitch $m5_origin]
     place_pin -pin_name clk -layer M5 -location [list [to_um $clock_x] 0] -pin_size $pin_size -force_to_die_boundary
 }
+
+# The west and east pins stay where release 1.2 has them. flow/itm/pins_release_1.2.tsv is generated
+# from that layout's DEF by scripts/pins_from_def.py; the fabric pins and clk, FIXED in the list,
+# are placed by rule in the floorplan (fixed_pins) and checked against the list there.
+set pin_list flow/itm/pins_release_1.2.tsv
+proc read_pin_list {path} {
+    set rows {}
+    set f [open $path]
+    while {[gets $f line] >= 0} {
+        if {[string match "#*" $line] || $line eq ""} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 7} { error "$path: unparsed line: $line" }
+        lappend rows $fields
+    }
+    close $f
+    if {![llength $rows]} { error "$path: no pins" }
+    return $rows
+}
+proc held_pins {path} {
+    set placed 0
+    foreach row [read_pin_list $path] {
+        lassign $row name layer x y width height status
+        if {$status ne "PLACED"} continue
+        if {[get_ports -quiet $name] eq ""} { error "$path: no port $name" }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    puts "pins: $placed west and east pins placed as in $path"
+}

@@ -333,6 +333,38 @@ def floorplan_check(build, work, environment, timeout):
     return f"ring_clk flop {instance} moved from chain 7 into chain 0"
 
 
+
+def pin_list(build, work, environment, timeout):
+    floorplan = build / "floorplan" / "itm.odb"
+    placed = build / "place" / "itm.odb"
+    chain_file = build / "scan_chains.txt"
+    listing = REPO / "flow" / "itm" / "pins_release_1.2.tsv"
+    need(floorplan, placed, chain_file, listing)
+    lines = listing.read_text().splitlines()
+    moved = None
+    for index, line in enumerate(lines):
+        fields = line.split("\t")
+        if not line.startswith("#") and len(fields) == 7 and fields[6] == "PLACED":
+            fields[3] = f"{float(fields[3]) + 0.096:.3f}"
+            lines[index] = "\t".join(fields)
+            moved = fields[0]
+            break
+    if moved is None:
+        raise Miss(f"no PLACED pin in {listing}")
+    bad_listing = work / "pins.tsv"
+    bad_listing.write_text("\n".join(lines) + "\n")
+
+    check = dict(environment, FLOORPLAN_DB=str(floorplan), PLACED_DB=str(placed), CHAIN_FILE=str(chain_file),
+                 PIN_LIST=str(bad_listing))
+    status, output = run(OPENROAD + ["scripts/floorplan_check.tcl"], work / "check.log", timeout, check)
+    failure = [line for line in output if re.fullmatch(r"FLOORPLAN FAIL: 1 checks", line)]
+    flagged = [line for line in output if re.match(r"\s*FAIL\s+\d+ signal pins as in .*, 1 moved \{" + re.escape(moved) + " at", line)]
+    if status == 0 or not failure:
+        raise Miss(f"no FLOORPLAN FAIL line for one check, exit {status}: {last_line(output)}")
+    if not flagged:
+        raise Miss(f"failed, but not on the pin {moved}: {failure[-1]}")
+    return f"{moved} listed 0.096 um north of its place"
+
 def views_check(build, work, environment, timeout):
     views = build / "views"
     files = {name: views / name for name in ("itm.lef", "itm_ss.lib", "itm_tt.lib", "itm_ff.lib")}
@@ -797,6 +829,7 @@ CHECKS = [
     ("stage_report", stage_report, 300),
     ("clone_report", clone_report, 300),
     ("floorplan_check", floorplan_check, 300),
+    ("pin_list", pin_list, 300),
     ("views_check", views_check, 300),
     ("views_sdc", views_sdc, 300),
     ("formal_proofs", formal_proofs, 1800),
