@@ -247,7 +247,7 @@ proc chain_driver {iterm_or_net} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(CK)?INV} $master]} {
             set net [[$inst findITerm A] getNet]
             incr inversions
         } else {

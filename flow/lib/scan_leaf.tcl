@@ -80,7 +80,7 @@ proc reorder_scan_chains {chain_file out_file column_width} {
             if {$driver eq ""} { error "scan: scan_out\[$chain\] is undriven" }
             set cell [$driver getInst]
             if {$cell eq $last} break
-            if {![regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]]} { error "scan: scan_out\[$chain\] is driven by [$cell getName]" }
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} { error "scan: scan_out\[$chain\] is driven by [$cell getName]" }
             set tail [$cell findITerm A]
             set net [$tail getNet]
             if {[llength [$net getITerms]] > 2 || [single_driver $net] eq ""} break
@@ -141,8 +141,8 @@ proc reorder_scan_chains {chain_file out_file column_width} {
                         if {$driver eq ""} { error "scan: the link into [[lindex $members [expr {$index + 1}]] getName] is undriven" }
                         if {[$driver getInst] eq $member} break
                         set master [[[$driver getInst] getMaster] getName]
-                        if {![regexp {^(BUF|INV|HB)} $master]} { error "scan: [[$driver getInst] getName] sits inside a unit of chain $chain" }
-                        if {[string match INV* $master]} { set parity [expr {1 - $parity}] }
+                        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { error "scan: [[$driver getInst] getName] sits inside a unit of chain $chain" }
+                        if {[regexp {^(CK)?INV} $master]} { set parity [expr {1 - $parity}] }
                         set net [[[$driver getInst] findITerm A] getNet]
                     }
                 }
