@@ -181,36 +181,6 @@ proc repair_clock_slew {limit} {
     puts "eco: [dict size $far] clock nets over the slew limit"
 }
 
-# SE pins over the given slew get a buffer of their own near them: clone flops that sit far from their
-# originals hang on a scan_en leaf placed for the originals
-proc repair_scan_enable_slew {limit} {
-    global dir
-    set far {}
-    set net_of {}
-    foreach pin [get_pins -hierarchical */SE] {
-        if {[get_property $pin slew_max_rise] <= $limit} continue
-        set net [get_nets -of_objects $pin]
-        dict lappend far [get_full_name $net] $pin
-        dict set net_of [get_full_name $net] $net
-    }
-    set log [open $dir/scan_enable_slew.txt w]
-    dict for {name pins} $far {
-        set x 0
-        set y 0
-        foreach pin $pins {
-            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-            set x [expr {$x + $px}]
-            set y [expr {$y + $py}]
-        }
-        set count [llength $pins]
-        lappend ::eco_nets [sta::sta_to_db_net [dict get $net_of $name]]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -buffer_name scan_enable \
-            -location [list [to_um [expr {$x / $count}]] [to_um [expr {$y / $count}]]]
-        puts $log [format "%s: %d SE pins over %.0f ps get their own buffer" $name $count $limit]
-    }
-    close $log
-}
-
 # Setup half at SS, on the route stage's extraction. Nets that the edits change are timed on
 # placement estimates, since the saved guides miss pins of the scan_en nets that clones joined; the hold
 # half follows at FF in a session of its own.
@@ -231,7 +201,7 @@ repair_port_skew 45 20
 # and 224 ps is 70% of the SE pins' 320 ps limit
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
-repair_scan_enable_slew 224
+repair_scan_enable_slew 224 $dir/scan_enable_slew.txt
 set_case_analysis 0 [get_ports scan_en]
 
 # buffers stay, because this stage routes no net whose cells were removed

@@ -70,6 +70,14 @@ dict for {name slack} [read_slack_table $dir/setup_net_slack.tsv] {
 }
 puts "eco: [llength $guarded] nets under $setup_guard ps of setup at SS are held"
 
+# SE slew again, now on extracted wires: the setup half judged the scan_en nets that its repair_design
+# buffered on placement estimates, and one such net to 13 clock gate copies read 323 to 334 ps in
+# sign-off against the 320 ps limit. 280 ps leaves room for the hold cells and the flavour trim.
+set ::eco_nets {}
+unset_case_analysis [get_ports scan_en]
+repair_scan_enable_slew 280 $dir/scan_enable_slew_hold.txt
+set_case_analysis 0 [get_ports scan_en]
+
 # Scan links whose SI pin still misses hold get a delay cell right at that pin. The resizer leaves
 # them alone when the launching flop's output net is held for its functional setup, yet a cell at
 # the SI pin sits on the scan path alone and adds one small load to that net.
@@ -112,6 +120,6 @@ delay_scan_inputs 130
 set_dont_use $dont_use
 
 legalise_changed $before
-route_touched $before {} $dir hold
+route_touched $before $::eco_nets $dir hold
 save_stage eco
 write_def $dir/itm.def

@@ -69,3 +69,33 @@ proc route_touched {before extra dir label} {
         detailed_route -output_drc $dir/drc_$label.rpt -droute_end_iter 64 -verbose 1
     }
 }
+
+# SE pins over the given slew get a buffer of their own near them: clone flops that sit far from their
+# originals hang on a scan_en leaf placed for the originals, and clock gate copies on one that was
+# buffered for the original gate
+proc repair_scan_enable_slew {limit log_file} {
+    set far {}
+    set net_of {}
+    foreach pin [get_pins -hierarchical */SE] {
+        if {[get_property $pin slew_max_rise] <= $limit} continue
+        set net [get_nets -of_objects $pin]
+        dict lappend far [get_full_name $net] $pin
+        dict set net_of [get_full_name $net] $net
+    }
+    set log [open $log_file w]
+    dict for {name pins} $far {
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set count [llength $pins]
+        lappend ::eco_nets [sta::sta_to_db_net [dict get $net_of $name]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -buffer_name scan_enable \
+            -location [list [to_um [expr {$x / $count}]] [to_um [expr {$y / $count}]]]
+        puts $log [format "%s: %d SE pins over %.0f ps get their own buffer" $name $count $limit]
+    }
+    close $log
+}
