@@ -128,6 +128,8 @@ proc kind_of {inst} {
     if {[dict exists $port_cells $name]} { return port }
     if {[regexp {^(INV|CKINV)} $master] && [behind_qn $inst]} { return qn_inverter }
     if {[regexp {^(place|rebuffer|split|wire|load_slew)[0-9]*$} $name] && [string match BUF* $master]} { return repair }
+    # gates that timing repair copied to split their loads
+    if {[$inst findITerm CLK] eq "NULL" && [regexp {^clone[0-9]+$} $name] && ![regexp {^(BUF|HB|INV|CKINV)} $master]} { return logic }
     if {[$inst findITerm CLK] eq "NULL" && ([regexp {^_[0-9]+_$} $name] || [string match TIE* $master])} { return logic }
     return ""
 }
