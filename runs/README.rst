@@ -403,7 +403,7 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 66,851
      - 9,236
      - ``release_1.3.rst``
-   * - Release 1.3 candidate, SDC read again in the trim stage (``e341f44``)
+   * - First release 1.3 candidate, SDC read again in the trim stage (``e341f44``), west and east pins placed from the placement
      - final, sign-off
      - +31.1
      - 0
@@ -412,6 +412,36 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 0 (DRC and LVS pass)
      - 66,851
      - 9,236
+     - ``release_1.3.rst``
+   * - Pins of release 1.2 held (``41a2228``), clean build
+     - placement
+     - -16.1
+     - -395.9
+     - not repaired
+     -
+     -
+     - 66,938
+     -
+     - ``release_1.3.rst``
+   * - Clock inverters in scan units (``9a327d4``), clean build
+     - final, sign-off
+     - +31.0
+     - 0
+     - +10.1 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass); ``electrical`` failed on 13 SE pins
+     - 66,982
+     - 9,263
+     - ``release_1.3.rst``
+   * - SE slew checked on extraction (``d910141``), from the route stage of ``9a327d4``
+     - final, sign-off
+     - +31.1
+     - 0
+     - +10.1 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 66,986
+     - 9,264
      - ``release_1.3.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
@@ -447,6 +477,6 @@ and the mutant scores are unchanged (99.7% of lines, 98.9% of branches, 29 of
 frozen again at ``37b242f``.
 
 Release 1.3 keeps that RTL and changes the flow from placement on. Its whole
-sign-off run is that of the release 1.3 candidate above, on which the bench,
-coverage and mutant figures are unchanged.
+sign-off run is that of the release build of ``3840d61`` (``release_1.3.rst``),
+on which the bench, coverage and mutant figures are unchanged.
 

@@ -45,13 +45,13 @@ Release 1.3
 
 Release 1.3 builds the layout again from the RTL and splits every clock gate
 by placement before the tree is built (doc/plan.rst, Clock tree). The 177 gates
-of the RTL become 648 copies (``ICGx4``, 110 of them ``ICGx8DC`` for their
+of the RTL become 647 copies (``ICGx4``, 132 of them ``ICGx8DC`` for their
 clock slew), each placed at a group of at most 20 registers within 30 um and
 driving it with no tree below, and the builder builds the ungated register
 tree and the tree that feeds the gates. The attempts that led there are in
 runs/clock_tree_balance.rst. The tables below come from
-``scripts/clock_tree_report.tcl`` on the final database of the workspace build
-of commit ``e341f44`` with its SPEF, and on that of release 1.1 (``c5ff4b2``),
+``scripts/clock_tree_report.tcl`` on the final database of the build of
+commit ``d910141`` with its SPEF, and on that of release 1.1 (``c5ff4b2``),
 whose clock tree release 1.2 kept.
 
 .. list-table::
@@ -62,16 +62,16 @@ whose clock tree release 1.2 kept.
      - Release 1.3
    * - clock skew at SS (ps)
      - 58.1
-     - 51.9
+     - 53.5
    * - mean clock arrival at SS (ps)
      - 361.8
-     - 276.5
+     - 273.4
    * - clock pin slew at TT (ps)
      - 52.6
-     - 39.9
+     - 40.9
    * - clock buffers and gates
      - 1,759
-     - 1,263
+     - 1,188
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +89,8 @@ whose clock tree release 1.2 kept.
    * - all registers
      - 1.3
      - 6-8
-     - 257.3 / 283.7 / 310.2
-     - 53.0
+     - 258.4 / 280.6 / 315.8
+     - 57.4
    * - ungated trunk registers
      - 1.2
      - 12
@@ -99,8 +99,8 @@ whose clock tree release 1.2 kept.
    * - ungated trunk registers
      - 1.3
      - 8
-     - 263.2 / 277.6 / 308.9
-     - 45.7
+     - 266.4 / 275.9 / 292.7
+     - 26.3
    * - registers behind a clock gate
      - 1.2
      - 9-12
@@ -108,9 +108,9 @@ whose clock tree release 1.2 kept.
      - 56.9
    * - registers behind a clock gate
      - 1.3
-     - 6-8
-     - 257.3 / 284.8 / 310.2
-     - 53.0
+     - 6-7
+     - 258.4 / 281.5 / 315.8
+     - 57.4
    * - clock gate inputs
      - 1.2
      - 6-10
@@ -118,9 +118,9 @@ whose clock tree release 1.2 kept.
      - 95.0
    * - clock gate inputs
      - 1.3
-     - 6-8
-     - 217.7 / 242.3 / 271.6
-     - 53.9
+     - 6-7
+     - 211.9 / 239.0 / 270.5
+     - 58.6
    * - SRAM clock pins (estimate)
      - 1.2
      - 7-8
@@ -128,9 +128,9 @@ whose clock tree release 1.2 kept.
      - 62.8
    * - SRAM clock pins (estimate)
      - 1.3
-     - 4-6
-     - 210.8 / 231.3 / 246.0
-     - 35.3
+     - 3-5
+     - 177.9 / 212.4 / 240.2
+     - 62.3
 
 By branch, with the copies of a gate counted in its family (gates before and
 after, mean register latency at SS and the family's offset from the ungated
@@ -146,60 +146,70 @@ trunk's mean):
      - Offset, 1.2 / 1.3 (ps)
      - Skew, 1.2 / 1.3 (ps)
    * - ``g_lane[*].u_lane.u_matrix.u_product_gate``
-     - 2 / 32
+     - 2 / 27
      - 426
-     - 369.0 / 286.8
-     - -1.4 / +9.1
-     - 18.3 / 46.4
+     - 369.0 / 283.8
+     - -1.4 / +7.9
+     - 18.3 / 37.7
    * - ``u_table_bank.u_chroma_gate``
      - 1 / 39
      - 768
-     - 372.2 / 291.2
-     - +1.8 / +13.6
-     - 20.5 / 37.1
+     - 372.2 / 281.5
+     - +1.8 / +5.6
+     - 20.5 / 38.7
    * - ``u_window_filter.u_stage02_gate``
-     - 1 / 5
+     - 1 / 8
      - 13 / 10
-     - 382.3 / 285.2
-     - +11.9 / +7.5
-     - 55.3 / 5.4
+     - 382.3 / 277.7
+     - +11.9 / +1.8
+     - 55.3 / 14.4
    * - ``u_luma_linebuf.g_below_delayed.u_below_gate``
-     - 1 / 9
+     - 1 / 10
      - 48
-     - 352.0 / 275.9
-     - -18.4 / -1.7
-     - 3.7 / 33.0
+     - 352.0 / 268.6
+     - -18.4 / -7.4
+     - 3.7 / 25.0
    * - ``u_shadow_bank.g_chroma[*].u_gate``
-     - 64 / 147
+     - 64 / 144
      - 768
-     - 372.7 / 286.3
-     - +2.3 / +8.7
-     - 19.1 / 42.5
+     - 372.7 / 280.2
+     - +2.3 / +4.2
+     - 19.1 / 36.0
    * - ``u_shadow_bank.g_gain[*].u_gate``
      - 32 / 63
      - 384
-     - 376.9 / 286.3
-     - +6.5 / +8.6
-     - 14.7 / 21.3
+     - 376.9 / 285.0
+     - +6.5 / +9.1
+     - 14.7 / 24.4
    * - ``u_shadow_bank.g_offset[*].u_gate``
      - 3 / 3
      - 39
-     - 381.1 / 286.9
-     - +10.7 / +9.2
-     - 4.0 / 3.8
+     - 381.1 / 280.5
+     - +10.7 / +4.6
+     - 4.0 / 14.3
 
 The builder no longer pads the ungated trunk, which was the cause of the
-release 1.2 figure: the trunk's registers sit 8 buffer levels below the pin,
-against 12, and a gated register one gate below a gate tree of 6 to 8 levels.
-The skew now lies within the families as much as between them, since each
-copy's registers hang on one net of up to 30 um and the gate tree reaches the
-648 copies over 54 ps at SS. The largest family offset is that of
-``u_luma_linebuf.u_hold_gate`` (+21.3 ps). The SRAM clock pins arrive 46 ps
-before the ungated trunk's mean at SS and 9 ps before it at FF, against 44 ps
-before and 7 ps after in release 1.2 (estimates on the typical-only SRAM
-model). At FF the registers span 152.4 to 198.5 ps (mean 169.0 ps, skew
-46.1 ps). The clock gates and the tree that feeds them cost power, which is
-set out in runs/power_recovery.rst.
+release 1.2 figure. The trunk's registers sit 8 buffer levels below the pin,
+against 12, and a gated register sits one gate below a gate tree of 6 or 7
+levels. The skew now lies within the families as much as between them, since
+each copy's registers hang on one net of up to 30 um and the gate tree reaches
+the 647 copies over 58.6 ps at SS. The family means lie between 7.4 ps before
+and 14.8 ps after the ungated trunk's mean, the latest being
+``u_table_bank.u_gain_gate`` and the earliest
+``u_luma_linebuf.g_below_delayed.u_below_gate``. The 57.4 ps of register skew
+at SS runs from a copy of ``u_window_filter.u_window_gate`` to
+``u_table_bank.u_matrix_gate.u_icg_split5``, whose 18 registers are the only
+gated branch that averages above 310 ps.
+
+The SRAM clock pins arrive 63.5 ps before the ungated trunk's mean at SS and
+17.8 ps before it at FF. In release 1.2 they led it by 44 ps at SS and trailed
+it by 7 ps at FF, and in the first build of release 1.3 (``e341f44``) they led
+it by 46 and 9 ps. They spread over 62.3 ps at SS, and the clock of
+``u_luma_linebuf.u_luma_line_1.u_ram`` passes 3 buffers and leads the trunk by
+98.1 ps. These figures are estimates on the typical-only SRAM model. At FF the
+registers span 151.9 to 182.6 ps (mean 167.7 ps, skew 30.7 ps). The clock
+gates and the tree that feeds them cost power, which is set out in
+runs/power_recovery.rst.
 
 Reports
 -------
@@ -227,10 +237,12 @@ after the flow and writes their output to its ``reports/`` folder:
 The clock report walks the tree from the ``clk`` port through buffers and
 clock gates and times the final database with its SPEF, one corner a session.
 Latencies are those of the active edge with the SDC's derates taken off, which
-is midway between early and late. Levels count buffers. On both builds the
-session reads the mean about 7 ps above sign-off at SS and the skew within
-3 ps of it. With ``CLOCK_SPEF=placement`` it times a stage before routing on
-the flow's own wire estimates.
+is midway between early and late. Levels count buffers. On the builds of
+releases 1.0 and 1.1 the session reads the mean about 7 ps above sign-off at
+SS and the skew within 3 ps of it. On the build of commit ``d910141`` it reads
+the mean 7.2 ps and the skew 3.9 ps above sign-off. With
+``CLOCK_SPEF=placement`` it times a stage before routing on the flow's own
+wire estimates.
 
 The hold report compares instance names across the stage databases (place,
 clone, cts, route, eco, trim, final). The flow names its hold cells

@@ -185,8 +185,8 @@ Release 1.3
 
 Release 1.3 takes the 5 ps margin into the ECO stage's ``func`` pass, with the
 SI-pin repair at 5 ps there and the ``shift`` passes at 10 ps as in the trial.
-The hold cells of the final database of the workspace build of commit
-``e341f44``, from ``scripts/hold_buffers.tcl``:
+The hold cells of the final database of the build of commit ``d910141``, from
+``scripts/hold_buffers.tcl``:
 
 .. list-table::
    :header-rows: 1
@@ -199,34 +199,40 @@ The hold cells of the final database of the workspace build of commit
      - 1,526
    * - cts
      - 3,297
-     - 2,085
+     - 2,317
    * - route
      - 309
-     - 420
+     - 397
    * - eco
      - 2,695
-     - 172
+     - 164
    * - total
      - 7,814
-     - 4,203
+     - 4,404
 
-By cause, 1,985 cells sit on scan links (4,665 in release 1.2), 2,125 on
-functional paths (3,016) and 93 between ports and their first registers (133).
+By cause, 2,028 cells sit on scan links (4,665 in release 1.2), 2,285 on
+functional paths (3,016) and 91 between ports and their first registers (133).
 The ECO stage's log on that build:
 
 .. code-block:: text
 
-   eco hold before: -17.2 ps at FF
-   eco: 12933 nets under 40.0 ps of setup at SS are held
-   eco hold after: -17.2 ps at FF
-   eco: 16 delay cells on scan links, worst hold 5.6 ps
-   eco: 20 delay cells on scan links, worst hold 10.0 ps
-   eco hold: 172 cells added, 333 nets touched
+   eco hold before: -17.7 ps at FF
+   eco: 10659 nets under 40.0 ps of setup at SS are held
+   eco hold after: -7.9 ps at FF
+   eco: 17 delay cells on scan links, worst hold 5.0 ps
+   eco: 24 delay cells on scan links, worst hold 10.0 ps
+   eco hold: 166 cells added, 320 nets touched
 
-The trim stage then took hold from 9.8 to 10.4 ps at FF with 2,676 swaps a
-flavour slower, and sign-off gives +10.4 ps at FF in both modes, above the
+The 166 cells of the log are the 164 hold cells of the table and two buffers
+that the hold half now puts on SE pins over 280 ps of slew (28 pins on two
+nets), which are not hold cells and are left out of the report. The 164 are 104
+``hold`` cells from the resizer (18 in ``func``, 86 in ``shift``), 41
+``scan_hold`` cells at SI pins and 19 ``scan_delay`` cells at the scan inputs.
+The trim stage then took hold from 9.9 to 10.1 ps at FF with 2,624 swaps a
+flavour slower, and sign-off gives +10.1 ps at FF in both modes, above the
 stage's 5 ps margin. The clock tree stage added fewer cells than in release 1.2
-(2,085 against 3,297), since the split gates leave most registers of a group
-on one net. The ``ring_clk`` chain keeps its cells for the 300 ps hold
-uncertainty of that clock.
+(2,317 against 3,297), since the split gates leave most registers of a group on
+one net. The first build of release 1.3 (``e341f44``) had 4,203 hold cells,
+2,085 of them from the clock tree stage. The ``ring_clk`` chain keeps its cells
+for the 300 ps hold uncertainty of that clock.
 

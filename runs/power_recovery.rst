@@ -214,12 +214,13 @@ The candidates were judged on these figures, from the largest part down.
 Result of release 1.3
 ---------------------
 
-Sign-off of the workspace build of commit ``e341f44`` gives 17.65 mW of
-standard cells (4.83 mW clock, 8.60 mW combinational, 4.23 mW sequential), and
-46.62 mW in all, against 17.94 mW and 46.90 mW for release 1.2. The goal of
-16.5 mW is missed on this third attempt. No build isolates one change, so the
-breakdown by kind of the same script, on each layout, shows where each change
-moved the power:
+Sign-off of the build of commit ``d910141``, whose layout the release build of
+``3840d61`` repeats, gives 17.63 mW of standard cells (4.80 mW clock, 8.63 mW
+combinational, 4.19 mW sequential), and 46.59 mW in all, against 17.94 mW and
+46.90 mW for release 1.2. The first build of release 1.3 (``e341f44``), whose
+west and east pins had moved, gave 17.65 mW. The goal of 16.5 mW is missed on
+this third attempt. No build isolates one change, so the breakdown by kind of
+the same script, on each layout, shows where each change moved the power:
 
 .. list-table::
    :header-rows: 1
@@ -229,54 +230,55 @@ moved the power:
      - Release 1.3 cells / mW
    * - placement and repair buffers
      - 8,973 / 2.699
-     - 729 / 0.397
+     - 744 / 0.381
    * - other logic
      - 24,468 / 2.435
-     - 26,651 / 3.664
+     - 26,661 / 3.706
    * - arithmetic cells of the lanes' datapath units
      - 20,062 / 3.234
-     - 20,014 / 3.502
+     - 20,014 / 3.511
    * - clock buffers
      - 1,582 / 4.109
-     - 615 / 4.032
+     - 541 / 3.992
    * - clock gates
      - 177 / 0.085
-     - 648 / 0.800
+     - 647 / 0.810
    * - hold cells
      - 7,814 / 0.199
-     - 4,203 / 0.083
+     - 4,404 / 0.097
    * - registers and register clones
      - 8,483 / 4.253
-     - 8,447 / 4.227
+     - 8,450 / 4.194
    * - port and ``scan_en`` buffers, QN inverters
      - 5,406 / 0.926
-     - 5,544 / 0.951
+     - 5,525 / 0.937
    * - all
      - 76,965 / 17.940
-     - 66,851 / 17.655
+     - 66,986 / 17.628
 
-Placement without the timing-driven buffers took 2.30 mW off the buffers, but
-the logic cells that drive those loads now, and 7% more wire (497,669 um
-against 463,246 um), gave 1.50 mW of it back in other logic and arithmetic.
+Placement without the timing-driven buffers took 2.32 mW off the buffers, but
+the logic cells that drive those loads now, and 8.7% more wire (503,323 um
+against 463,246 um), gave 1.55 mW of it back in other logic and arithmetic.
 The split clock gates removed the trees below the gates (1.356 mW in release
-1.2, toggling with the gates' enables), but the tree that feeds the 648 copies
-toggles every cycle and draws 2.357 mW, against 0.974 mW for the 177 gates of
-release 1.2, and the copies draw 0.800 mW themselves, the 110 ``ICGx8DC`` among
-them. The clock power therefore rose by 0.64 mW. The hold cells, fewer with the
-5 ps margin and the split gates, draw 0.12 mW less. A trial build without the 110 ``ICGx8DC``, which
-failed on DRC (runs/release_1.3.rst), drew 17.48 mW, 4.67 mW of it in the
-clock.
+1.2, toggling with the gates' enables), but the tree that feeds the 647 copies
+toggles every cycle and draws 2.297 mW, against 0.974 mW for the 177 gates of
+release 1.2, and the copies draw 0.810 mW themselves, the 132 ``ICGx8DC`` among
+them. The clock power therefore rose by 0.61 mW. The hold cells, fewer with the
+5 ps margin and the split gates, draw 0.10 mW less. A trial build without the
+``ICGx8DC`` resizing, which failed on DRC (runs/release_1.3.rst), drew
+17.48 mW, 4.67 mW of it in the clock.
 
-What limits the figure now is the clock network, 4.83 mW, of which the gate
-tree is the largest part, and the data switching of the lanes' matrix units.
-Two parts of the clock network have a cause in the flow and no change of the
-RTL. The 205 delay cells of the balance draw 0.49 mW, and many are sized too
-small to close their branch. The 184 copies of five registers or fewer, made by
-the 30 um span, cost about 0.30 mW in their own power and load on the gate
-tree (doc/design_review.rst, findings 17 and 18).
-The registers on the ungated clock remain the candidate with a cause that the
-breakdown shows: on this layout the fabric pipe's 576 data registers draw
-0.997 mW and would save about 0.55 mW with their own clock buffers if gated on
+What limits the figure now is the clock network, 4.80 mW, of which the gate
+tree is the largest part, and the data switching of the lanes' matrix units
+(2.61 and 2.60 mW). Two parts of the clock network have a cause in the flow
+and no change of the RTL. On the first build of release 1.3 the 205 delay
+cells of the balance drew 0.49 mW, and many are sized too small to close their
+branch, and the 184 copies of five registers or fewer, made by the 30 um span,
+cost about 0.30 mW in their own power and load on the gate tree
+(doc/design_review.rst, findings 17 and 18). These were not measured again on
+this build. The registers on the ungated clock remain the candidate with a
+cause that the breakdown shows: the fabric pipe's 576 data registers draw
+0.984 mW and would save about 0.54 mW with their own clock buffers if gated on
 ``in_valid`` and ``stage_in_valid`` (duty 0.496). That needs a change of the
 RTL, and it puts port registers behind a clock gate, where the port-register
 skew of the specification must then be shown to hold, so it is left for a

@@ -6,21 +6,22 @@ to ``stage10``, whose registers carry the stage number in their names. Each
 stage is sized so that none carries more than 250 ps more setup slack than the
 tightest one (Tarantella-ITM specification, Pipeline). The table gives the
 worst setup slack at the D pins of each stage's registers on the final layout
-of the workspace build of commit ``e341f44`` (release 1.3), a new build of
-the layout from the current RTL, at SS in ``func`` on extracted parasitics.
+of the build of commit ``d910141`` (release 1.3), at SS in ``func`` on
+extracted parasitics.
 
 Stage table
 -----------
 
 The figures were made by ``scripts/stage_report.tcl`` on ``final/itm.odb``
 and ``final/itm.spef`` of that build, through ``make records``, which wrote
-the table to ``reports/stage_report.txt``. The sign-off column is the least
-setup slack over the same D pins in the slack list of sign-off's ``func`` SS
-session (``timing/func/SS/sta.tsv``) of the sign-off run of that build. It was
-taken with a one-off command that picks the D pins by the stage number in the
-register name, as the script does. It finds the same endpoint count and the
-same worst pin as the script in every stage. The last column repeats the
-worst slack of release 1.2.
+the table to ``reports/stage_report.txt``. The own checks run the same script
+on the same layout and wrote the same table to ``final/stage_report.txt``.
+The sign-off column is the least setup slack over the same D pins in the
+slack list of sign-off's ``func`` SS session (``timing/func/SS/sta.tsv``) of
+the sign-off run of that build. It was taken with a one-off command that
+picks the D pins by the stage number in the register name, as the script
+does. It finds the same endpoint count and the same worst pin as the script
+in every stage. The last column repeats the worst slack of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -35,98 +36,100 @@ worst slack of release 1.2.
    * - ``stage01``
      - window filter
      - 174
-     - 36.3
-     - 36.3
-     - 5.2
+     - 36.4
+     - 36.4
+     - 5.3
      - 36.1
    * - ``stage02``
      - window filter
      - 10
-     - 38.3
-     - 38.3
-     - 7.2
+     - 39.8
+     - 39.8
+     - 8.7
      - 32.4
    * - ``stage03``
      - expander
      - 114
-     - 49.9
-     - 49.9
-     - 18.8
+     - 36.7
+     - 36.7
+     - 5.6
      - 31.3
    * - ``stage04``
      - expander
      - 32
-     - 38.1
-     - 38.1
-     - 7.0
+     - 42.8
+     - 42.8
+     - 11.7
      - 52.8
    * - ``stage05``
      - chroma scale
      - 252
-     - 31.1
-     - 31.1
-     - 0.0
+     - 32.5
+     - 32.5
+     - 1.4
      - 30.1
    * - ``stage06``
      - chroma scale
      - 48
-     - 196.6
-     - 196.6
-     - 165.5
+     - 215.1
+     - 215.1
+     - 184.0
      - 203.3
    * - ``stage07``
      - gain
      - 124
-     - 32.6
-     - 32.6
-     - 1.5
+     - 32.0
+     - 32.0
+     - 0.9
      - 30.1
    * - ``stage08``
      - gain
-     - 30
-     - 43.6
-     - 43.6
-     - 12.5
+     - 27
+     - 58.8
+     - 58.8
+     - 27.7
      - 48.3
    * - ``stage09``
      - colour matrix
      - 426
-     - 31.2
-     - 31.2
-     - 0.1
+     - 31.1
+     - 31.1
+     - 0.0
      - 30.1
    * - ``stage10``
      - colour matrix
      - 72
-     - 51.3
-     - 51.3
-     - 20.2
+     - 60.4
+     - 60.4
+     - 29.3
      - 35.1
 
-The tightest stage is ``stage05``, the chroma scale rows, at 31.1 ps. The
-loosest is ``stage06``, the chroma rounding and saturation, 165.5 ps above
-it, so the spread is within the 250 ps rule by 84.5 ps:
+The tightest stage is ``stage09``, the colour matrix rows, at 31.1 ps. The
+loosest is ``stage06``, the chroma rounding and saturation, 184.0 ps above
+it, so the spread is within the 250 ps rule by 66.0 ps:
 
 .. code-block:: text
 
-   tightest stage05 at 31.1 ps, spread 165.5 ps against 250 ps
-   STAGES PASS: spread 165.5 ps
+   tightest stage09 at 31.1 ps, spread 184.0 ps against 250 ps
+   STAGES PASS: spread 184.0 ps
 
 In release 1.2 the tightest stage was ``stage07`` at 30.1 ps and the spread
-173.2 ps. The spread narrowed because ``stage06`` came down from 203.3 ps to
-196.6 ps. The report's header line gives 31.1 ps for the whole block, and the
-worst pin of ``stage05``
-(``g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg/D``) is the
+173.2 ps. The spread widened because ``stage06`` went up from 203.3 ps to
+215.1 ps, while the tightest stage gained only 1.0 ps. The first build of
+release 1.3 (``e341f44``) had ``stage05`` tightest at 31.1 ps and a spread of
+165.5 ps. The report's header line gives 31.1 ps for the whole block, and the
+worst pin of ``stage09``
+(``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][6]_reg/D``) is the
 endpoint of sign-off's worst setup path at SS. The largest moves against
-release 1.2 are in ``stage03`` (31.3 ps to 49.9 ps), ``stage10`` (35.1 ps to
-51.3 ps) and ``stage04`` (52.8 ps to 38.1 ps).
-``stage02`` and ``stage08`` count three endpoints fewer than in release 1.2,
-because the window filter's average has no clone in this build and the gained
-luma has 6 clones instead of 9 (see the record of register clones).
-The bad-input case of the own negative runs still fails on this build, with
-four delay cells ahead of
-``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[13]_reg/D`` and a spread
-of 661.9 ps.
+release 1.2 are in ``stage10`` (35.1 ps to 60.4 ps), ``stage06`` (203.3 ps
+to 215.1 ps), ``stage08`` (48.3 ps to 58.8 ps) and ``stage04`` (52.8 ps to
+42.8 ps). ``stage08`` counts six endpoints fewer than in release 1.2, because
+the gained luma has 3 clones instead of 9, and ``stage02`` three fewer,
+because the window filter's average has no clone in this build (Register
+clones, Clones of the release 1.3 build). The bad-input case of the own
+negative runs still fails on this build, with four delay cells ahead of
+``g_lane[1].u_lane.u_chroma.stage05_chroma_cb_rows[3]_reg/D`` (1.2 ps to
+-421.9 ps on the placement estimate) and a spread of 657.4 ps.
 
 Session
 -------
@@ -287,8 +290,9 @@ Not checked
 -----------
 
 Hold, the FF corner and the ``shift`` mode were not taken stage by stage on
-the release 1.3 build. The sign-off column was taken again from sign-off's
-slack list with a one-off command, and no script of the project makes it.
+the build of commit ``d910141``. The sign-off column was taken again from
+sign-off's slack list with a one-off command, and no script of the project
+makes it.
 
 The one-corner session was run directly on the release 1.0 build, not
 through ``make records`` or ``make own-checks``, and the negative case was

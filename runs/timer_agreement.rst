@@ -74,10 +74,12 @@ hold in both modes), the worst at +9.4 ps.
 ``make records`` times the final layout with ``scripts/flow_paths.tcl`` in
 one session a mode and corner, as the flow's steps now do, and
 ``scripts/slack_compare.py`` pairs its paths with sign-off's by endpoint and
-startpoint (``reports/slack_compare.txt``). On the workspace build of commit
-``e341f44`` (release 1.3) it reports ``SLACK COMPARE PASS: 40 paths within
-1.0 ps``, and the largest difference is 0.01 ps in every list (0.00 ps in
-three lists of release 1.1 and 1.2):
+startpoint (``reports/slack_compare.txt``). On the build of commit
+``d910141`` (release 1.3) it reports ``SLACK COMPARE PASS: 40 paths within
+1.0 ps``, and every difference prints as 0.00 ps, because the flow's
+reports give slack to 0.01 ps. The largest was 0.01 ps in every list of the
+first build of release 1.3 (``e341f44``) and 0.00 ps in three lists of
+releases 1.1 and 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -87,31 +89,30 @@ three lists of release 1.1 and 1.2):
      - Ten worst, sign-off (ps)
      - Largest difference (ps)
    * - ``func`` setup SS
-     - 31.09 to 31.39
-     - 31.10 to 31.39
-     - 0.01
+     - 31.11 to 31.79
+     - 31.11 to 31.79
+     - 0.00
    * - ``func`` hold FF
-     - 10.40 to 11.91
-     - 10.39 to 11.91
-     - 0.01
+     - 10.15 to 11.74
+     - 10.15 to 11.74
+     - 0.00
    * - ``shift`` setup SS
-     - 92.81 to 407.45
-     - 92.81 to 407.45
-     - 0.01
+     - 73.58 to 419.96
+     - 73.58 to 419.96
+     - 0.00
    * - ``shift`` hold FF
-     - 10.40 to 11.91
-     - 10.39 to 11.91
-     - 0.01
+     - 10.15 to 11.74
+     - 10.15 to 11.74
+     - 0.00
 
 .. code-block:: text
 
    mode   check  corner  flow (ps)   sign-off     diff  endpoint
-   func   setup  SS          31.09      31.10    -0.01  g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg/D
-   func   setup  SS          31.17      31.17     0.00  u_fabric_pipe.stage_in_data[209]_reg/D
-   func   hold   FF          10.40      10.39     0.01  u_table_bank.matrix[54]_reg_clone1/SI
-   shift  setup  SS          92.81      92.81     0.00  u_ring_node.capture_addr[10]_reg/SI
-   shift  setup  SS         356.83     356.84    -0.01  _107831_/D
-   shift  hold   FF          10.40      10.39     0.01  u_table_bank.matrix[54]_reg_clone1/SI
+   func   setup  SS          31.11      31.11     0.00  g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][6]_reg/D
+   func   hold   FF          10.15      10.15     0.00  u_table_bank.matrix[17]_reg/SI
+   shift  setup  SS          73.58      73.58     0.00  u_ring_node.capture_data[8]_reg/SI
+   shift  setup  SS         330.71     330.71    -0.00  _107831_/D
+   shift  hold   FF          10.15      10.15     0.00  u_table_bank.matrix[17]_reg/SI
 
 On the ``309ec32`` layout the same comparison had matched ``func`` within
 0.01 ps in single-corner sessions with the SPEF read first, and had missed
@@ -124,30 +125,30 @@ On the ``309ec32`` layout the same comparison had matched ``func`` within
      - ``309ec32``
      - ``c6b53ca`` flow
      - ``c5ff4b2`` (release 1.1)
-     - ``e341f44`` (release 1.3)
+     - ``d910141`` (release 1.3)
    * - setup, ``func`` SS / TT / FF
      - +30.0 / +110.6 / +144.3 ps
      - +30.0 / +116.1 / +150.2 ps
      - +30.0 / +117.1 / +160.1 ps
-     - +31.1 / +148.9 / +201.6 ps
+     - +31.1 / +153.2 / +210.0 ps
    * - hold, ``func`` SS / TT / FF
      - +25.6 / +16.4 / +8.3 ps
      - +25.4 / +15.8 / +9.4 ps
      - +24.2 / +18.0 / +14.9 ps
-     - +19.6 / +17.9 / +10.4 ps
+     - +26.0 / +17.4 / +10.1 ps
    * - setup and hold, ``shift``, worst corner
      - +36.7 / +8.3 ps
      - +70.1 / +9.4 ps
      - +80.6 / +14.9 ps
-     - +92.8 / +10.4 ps
+     - +73.6 / +10.1 ps
    * - worst hold path at FF
      - ``fab_in_data[29]`` into its input register
      - a scan link, ``stage08_gain_luma[9]`` to ``[4]``
      - a scan link, ``center_cr[19]`` to ``center_cb[11]``
-     - a scan link, ``matrix[55]`` to the clone of ``matrix[54]``
+     - a scan link, ``delay_chroma[13]`` of lane 0 to ``matrix[17]``
 
-On the release 1.3 build the tightest port path at FF in sign-off is
-``fab_in_data[277]`` into its input register, at +13.5 ps.
+On the build of commit ``d910141`` the tightest port path at FF in sign-off
+is ``fab_in_data[11]`` into its input register, at +14.1 ps.
 
 The ``make records`` step runs after every whole sign-off in ``make
 signoff`` and fails when a pair differs by more than 1 ps.

@@ -1,15 +1,17 @@
 Worst setup paths of the release 1.3 build
 ==========================================
 
-The worst setup slack of the layout of the workspace build of commit
-``e341f44`` (release 1.3), a new build of the layout from the current RTL, is
-31.1 ps at SS in ``func``. The trim stage swapped cell flavours on the paths
-under its setup target, so the ten worst paths lie within 0.3 ps of one
-another. Six of them end in ``stage09``, the partial products of the colour
-matrix, two in ``stage05``, the chroma scale, and two in the input register of
-the fabric bus, from the ``fab_in_valid`` port. In release 1.2 the worst path
-was a ``fab_in_valid`` path at 30.03 ps. It is now a path from a clone of the
-center luma at 31.10 ps, and the ``fab_in_valid`` paths rank second and tenth.
+The worst setup slack of the layout of the build of commit ``d910141``
+(release 1.3), a new build of the layout from the current RTL on the west and
+east pins of release 1.2, is 31.1 ps at SS in ``func``. The trim stage swapped
+cell flavours on the paths under its setup target, so the ten worst paths lie
+within 0.7 ps of one another. All ten end in ``stage09``, the partial products
+of the colour matrix. In release 1.2 the worst path was a ``fab_in_valid``
+path at 30.03 ps, and in the first build of release 1.3 (``e341f44``) it was a
+path from a clone of the center luma at 31.10 ps. It is now a path from a
+delay register of lane 1's chroma at 31.11 ps. No ``fab_in_valid`` path is
+among the ten. The worst of them ends in the fabric bus's input register
+(``u_fabric_pipe.stage_in_data[151]_reg``) at 35.31 ps in sign-off.
 
 Ten worst paths
 ---------------
@@ -33,88 +35,87 @@ sessions give the same ten paths, within 0.01 ps.
      - Sign-off (ps)
      - Own (ps)
    * - 1
-     - ``u_pixel_linebuf.center_y[16]_reg_clone3``
-     - line buffer
-     - ``g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg``
-     - 05
-     - 31.10
-     - 31.09
-   * - 2
-     - ``fab_in_valid``
-     - port
-     - ``u_fabric_pipe.stage_in_data[209]_reg``
-     - fabric
-     - 31.17
-     - 31.17
-   * - 3
-     - ``g_lane[0].u_lane.align[1].delay_chroma[19]_reg``
+     - ``g_lane[1].u_lane.align[1].delay_chroma[15]_reg``
      - delay
-     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][47]_reg``
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][6]_reg``
      - 09
-     - 31.22
-     - 31.22
-   * - 4
-     - ``u_table_bank.matrix[72]_reg``
+     - 31.11
+     - 31.11
+   * - 2
+     - ``u_table_bank.matrix[136]_reg``
      - table bank
-     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][128]_reg``
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][190]_reg``
      - 09
-     - 31.23
-     - 31.23
+     - 31.12
+     - 31.12
+   * - 3
+     - ``u_table_bank.matrix[112]_reg``
+     - table bank
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][214]_reg``
+     - 09
+     - 31.12
+     - 31.13
+   * - 4
+     - ``g_lane[1].u_lane.align[1].delay_chroma[15]_reg``
+     - delay
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][42]_reg``
+     - 09
+     - 31.36
+     - 31.36
    * - 5
+     - ``u_table_bank.matrix[4]_reg``
+     - table bank
+     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][44]_reg``
+     - 09
+     - 31.38
+     - 31.38
+   * - 6
+     - ``u_table_bank.matrix[103]_reg``
+     - table bank
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][184]_reg``
+     - 09
+     - 31.47
+     - 31.47
+   * - 7
+     - ``g_lane[1].u_lane.align[1].delay_chroma[15]_reg``
+     - delay
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][12]_reg``
+     - 09
+     - 31.67
+     - 31.67
+   * - 8
      - ``g_lane[1].u_lane.u_gain.stage08_gain_luma[7]_reg``
      - 08
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][196]_reg``
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][139]_reg``
      - 09
-     - 31.24
-     - 31.24
-   * - 6
-     - ``u_pixel_linebuf.center_y[6]_reg_clone2``
-     - line buffer
-     - ``g_lane[0].u_lane.u_chroma.stage05_chroma_cb_rows[60]_reg``
-     - 05
-     - 31.25
-     - 31.25
-   * - 7
-     - ``g_lane[1].u_lane.align[1].delay_chroma[12]_reg``
-     - delay
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][220]_reg``
-     - 09
-     - 31.27
-     - 31.27
-   * - 8
-     - ``g_lane[0].u_lane.align[1].delay_chroma[3]_reg``
-     - delay
-     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][101]_reg``
-     - 09
-     - 31.29
-     - 31.29
+     - 31.75
+     - 31.75
    * - 9
-     - ``g_lane[1].u_lane.u_gain.stage08_gain_luma[6]_reg``
-     - 08
-     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][16]_reg``
+     - ``u_table_bank.matrix[129]_reg``
+     - table bank
+     - ``g_lane[0].u_lane.u_matrix.stage09_matrix_rows[0][181]_reg``
      - 09
-     - 31.36
-     - 31.36
+     - 31.79
+     - 31.79
    * - 10
-     - ``fab_in_valid``
-     - port
-     - ``u_fabric_pipe.stage_in_data[208]_reg``
-     - fabric
-     - 31.39
-     - 31.39
+     - ``u_table_bank.matrix[94]_reg``
+     - table bank
+     - ``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][103]_reg``
+     - 09
+     - 31.79
+     - 31.79
 
-The unit of each path is that of its end register: the colour matrix of
-lane 0 or 1 (``g_lane[N].u_lane.u_matrix``) for paths 3, 4, 5, 7, 8 and 9,
-the chroma scale (``g_lane[N].u_lane.u_chroma``) for paths 1 and 6, and the
-fabric bus (``u_fabric_pipe``) for paths 2 and 10.
-``u_fabric_pipe.stage_in_data`` is the bus's input register, loaded while
-``fab_in_valid`` is high, and carries no stage number. Three kinds of start
-register carry none either. ``align[1].delay_chroma`` is the last plain delay
-register of a lane's chroma, which waits there for the gained luma. It is
-loaded with ``stage08`` and feeds ``stage09``. ``u_pixel_linebuf.center_y``
-is the center luma of the pixel line buffer, and ``u_table_bank.matrix``
-holds the colour matrix coefficients. All three kinds were split by the clone
-stage (see the record of register clones), and paths 1 and 6 start at clones.
+The unit of each path is that of its end register, the colour matrix of
+lane 1 (``g_lane[1].u_lane.u_matrix``) for every path but 5 and 9, which end
+in that of lane 0. Six paths start at colour matrix coefficients of the table
+bank (``u_table_bank.matrix``), and three at the same delay register,
+``delay_chroma[15]`` of lane 1. Neither kind of start register carries a
+stage number. ``align[1].delay_chroma`` is the last plain delay register of a
+lane's chroma, which waits there for the gained luma. It is loaded with
+``stage08`` and feeds ``stage09``. Both kinds were split by the clone stage
+(see the record of register clones). ``delay_chroma[15]`` of lane 1 and
+``matrix[4]``, ``[103]`` and ``[129]`` have a clone, but every one of the ten
+paths starts at the original register.
 
 Flow against sign-off
 ---------------------
@@ -132,17 +133,18 @@ The own sessions of ``flow_paths.tcl`` load one corner each, read the SPEF
 ahead of the SDC as sign-off does, and read the flow's run-time copy of the
 sequential Liberty, in which the clock gates' falling CLK-to-GCLK arc has no
 ``(ENA) + (!ENA * SE)`` condition, as in sign-off's own copy. On the build of
-commit ``e341f44`` (release 1.3) they match sign-off within 0.01 ps on all 40
-paths. The worst hold paths at FF are scan links between registers in both
-modes, and no input port is among the ten:
+commit ``d910141`` (release 1.3) they match sign-off within 0.01 ps on all 40
+paths, and ``reports/slack_compare.txt`` prints every difference as 0.00 ps.
+The worst hold paths at FF are scan links between registers in both modes, and
+no input port is among the ten:
 
 .. code-block:: text
 
    mode   check  corner  flow (ps)   sign-off     diff  endpoint                                                         startpoint
-   func   setup  SS          31.09      31.10    -0.01  g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg/D       u_pixel_linebuf.center_y[16]_reg_clone3/QN
-   func   hold   FF          10.40      10.39     0.01  u_table_bank.matrix[54]_reg_clone1/SI                            u_table_bank.matrix[55]_reg/QN
-   shift  setup  SS          92.81      92.81     0.00  u_ring_node.capture_addr[10]_reg/SI                              scan_in[7]
-   shift  hold   FF          10.40      10.39     0.01  u_table_bank.matrix[54]_reg_clone1/SI                            u_table_bank.matrix[55]_reg/QN
+   func   setup  SS          31.11      31.11     0.00  g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][6]_reg/D        g_lane[1].u_lane.align[1].delay_chroma[15]_reg/QN
+   func   hold   FF          10.15      10.15     0.00  u_table_bank.matrix[17]_reg/SI                                   g_lane[0].u_lane.align[1].delay_chroma[13]_reg/QN
+   shift  setup  SS          73.58      73.58     0.00  u_ring_node.capture_data[8]_reg/SI                               scan_in[7]
+   shift  hold   FF          10.15      10.15     0.00  u_table_bank.matrix[17]_reg/SI                                   g_lane[0].u_lane.align[1].delay_chroma[13]_reg/QN
    SLACK COMPARE PASS: 40 paths within 1.0 ps
 
 On the ``309ec32`` build the same sessions read the kit's Liberty. There no
@@ -154,14 +156,16 @@ paths, so the comparison does not show the port paths with the run-time copy.
 
 The final stage still loads SS and FF together and reads the SDC before the
 SPEF, so its reference register is picked on clock arrivals without
-parasitics. Its own worst setup at SS, 31.1 ps, is on sign-off's worst path,
-from ``u_pixel_linebuf.center_y[16]_reg_clone3`` to
-``g_lane[1].u_lane.u_chroma.stage05_chroma_cr_rows[54]_reg``. It gives the
-``fab_in_valid`` path to ``u_fabric_pipe.stage_in_data[209]_reg`` 31.6 ps,
-where sign-off gives 31.17 ps. Its worst hold at FF, 7.6 ps, is a port path,
-``fab_in_data[247]`` into ``u_fabric_pipe.stage_in_data[247]_reg``, which
-sign-off puts at 13.53 ps. In release 1.2 its worst hold at FF, 14.9 ps, was
-sign-off's worst hold path.
+parasitics. Its own worst setup at SS, 29.8 ps, is a port path,
+``fab_in_valid`` into ``u_fabric_pipe.stage_in_data[151]_reg``, which
+sign-off puts at 35.31 ps. On sign-off's worst path, from
+``g_lane[1].u_lane.align[1].delay_chroma[15]_reg`` to
+``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][6]_reg``, it gives
+31.1 ps. Its worst hold at FF, 10.1 ps, is sign-off's worst hold path, the
+scan link into ``u_table_bank.matrix[17]_reg``, and no port path is among its
+ten worst hold paths at FF. In the first build of release 1.3 (``e341f44``)
+its worst hold at FF was a port path at 7.6 ps. In release 1.2 its worst hold
+at FF, 14.9 ps, was sign-off's worst hold path.
 
 Not checked
 -----------
