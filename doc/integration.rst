@@ -9,8 +9,8 @@ buffers. It runs on ``clk`` and ``ring_clk`` in two modes, ``func`` and
 
 ``make handoff`` gathers every view of the final layout in ``build/handoff``,
 after the flow has built the final stage and the views. Figures below come
-from the workspace build of commit ``e341f44`` and the sign-off run of that
-build, through ``make handoff`` on that build. The script
+from the build of commit ``d910141`` and the sign-off run of that build,
+through ``make handoff`` on that build. The script
 ``scripts/handoff_figures.py`` writes the same tables to ``figures.rst`` in the
 folder, and they are refreshed from there when the layout changes.
 
@@ -18,15 +18,16 @@ Release 1.3
 -----------
 
 Release 1.3 is a new layout, built again from the current RTL. The die, the
-rows, the SRAM placement and the power grid are those of release 1.2, and so
-are the pins on the south and north edges. The west and east pins are placed
-again from the new placement, and the top must connect the scaler and the
-compositor to their new positions. The 177 clock gates of the RTL are copied
-at the clock tree stage, one copy for each group of nearby registers, and each
-of the 648 copies drives its registers with no buffer below it. In sign-off
-the mean ``clk`` arrival at SS falls to 276.5 ps (361.8 ps in release 1.2) and
-the skew to 51.9 ps (58.1 ps). Setup closes at +31.1 ps at SS (+30.0 ps) and
-hold at +10.4 ps at FF in both modes (+14.9 ps).
+rows, the SRAM placement, the power grid and every pin are those of release
+1.2, and the abstract is the same file, so the top keeps its connections. The
+first build of release 1.3 (``e341f44``) had placed the west and east pins
+again, and this build places them from release 1.2's positions. The 177 clock
+gates of the RTL are copied at the clock tree stage, one copy for each group
+of nearby registers, and each of the 647 copies drives its registers with no
+buffer below it. In sign-off the mean ``clk`` arrival at SS falls to 273.4 ps
+(361.8 ps in release 1.2) and the skew to 53.5 ps (58.1 ps). Setup closes at
++31.1 ps at SS (+30.0 ps) and hold at +10.1 ps at FF in both modes
+(+14.9 ps).
 
 .. list-table::
    :header-rows: 1
@@ -34,50 +35,46 @@ hold at +10.4 ps at FF in both modes (+14.9 ps).
    * - View
      - Change from release 1.2 (release 1.2 figures in parentheses)
    * - ``itm.lef``
-     - The outline, the obstructions, the ``VDD`` and ``VSS`` straps and the
-       pins on the south and north edges (``clk``, ``fab_in_*``,
-       ``fab_out_*``) are identical. 173 of the 178 west pins and all 84 east
-       pins lie elsewhere on their edge, on the same layer and with the same
-       shape, up to 15.36 um (west) and 43.78 um (east) from their release 1.2
-       position, and their order along the edge has changed. The west pins
-       span y 13.88 to 56.51 um (11.00 to 56.51) and the east pins y 3.23 to
-       88.57 um (3.52 to 94.91).
+     - None. The file is byte for byte that of release 1.2 (sha256
+       ``0aafa1b7d008``), with the same outline, obstructions, ``VDD`` and
+       ``VSS`` straps and all 841 signal pins in place. The west pins span y
+       11.00 to 56.51 um and the east pins y 3.52 to 94.91 um, as before.
    * - ``itm.gds``
      - A new layout, on the die, rows, SRAM placement and power grid of
        release 1.2.
    * - ``itm.v``, ``itm_pg.v``
-     - A new netlist of 66,851 placed cells. The clock gates are 538
-       ``ICGx4_ASAP7_75t_R`` and 110 ``ICGx8DC_ASAP7_75t_R`` (177
+     - A new netlist of 66,986 placed cells. The clock gates are 515
+       ``ICGx4_ASAP7_75t_R`` and 132 ``ICGx8DC_ASAP7_75t_R`` (177
        ``ICGx1_ASAP7_75t_R``). Each SRAM clock pin is still fed from the
-       register tree ahead of the registers, and the six now arrive 46 ps
-       before the ungated trunk's mean at SS and 9 ps before it at FF (44 ps
-       before and 7 ps after), estimates on the typical-only SRAM model.
+       register tree ahead of the registers, and the six now arrive 64 ps
+       before the ungated trunk's mean at SS and 18 ps before it at FF on
+       average (44 ps before and 7 ps after), estimates on the typical-only
+       SRAM model.
    * - ``itm.spef``
      - The parasitics of the new layout.
    * - ``itm_*.lib``
      - The ``clk`` insertion (``min_clock_tree_path`` to
-       ``max_clock_tree_path``) runs from 198.1 to 330.0 ps at SS (287.7 to
-       429.6) and from 133.6 to 204.9 ps at FF (192.1 to 263.7). The
-       ``ring_clk`` insertion is within 4.1 ps of release 1.2. The port arcs
-       move as in the table below, and the area is 17,487.3 um2 (18,400.7).
+       ``max_clock_tree_path``) runs from 166.5 to 323.2 ps at SS (287.7 to
+       429.6) and from 127.8 to 184.7 ps at FF (192.1 to 263.7). The
+       ``ring_clk`` insertion is within 2.1 ps of release 1.2. The port arcs
+       move as in the table below, and the area is 17,515.4 um2 (18,400.7).
    * - ``itm_*.sdc``
-     - New reference registers at every corner, with mean ``clk`` arrivals
-       of 276.5, 205.7 and 165.4 ps at SS, TT and FF (361.8, 268.1 and
-       214.5). The ``ring_clk`` reference is
-       ``u_ring_node.capture_data[11]_reg/CLK`` at every corner. The source
-       SDC and the budgets are unchanged, and the files differ from those of
-       release 1.2 only in the header and the reference pins.
+     - New reference registers for both clocks at every corner, with mean
+       ``clk`` arrivals of 273.4, 203.7 and 164.0 ps at SS, TT and FF (361.8,
+       268.1 and 214.5). The source SDC and the budgets are unchanged, and the
+       files differ from those of release 1.2 only in the header and the
+       reference pins.
    * - ``itm_scan_chains.txt``
-     - A new order. The ``clk`` chains hold 1163 to 1215 flops (1163 to
+     - A new order. The ``clk`` chains hold 1164 to 1221 flops (1163 to
        1231), and chain 7 holds 193 flops, 51 of them on the falling edge, as
-       before. A load or an unload takes 1215 periods (1231).
+       before. A load or an unload takes 1221 periods (1231).
 
 The ``clk`` arcs of the models follow the shorter insertion. Clock-to-output
-comes 55 to 116 ps earlier at SS, and the hold of ``pix_in_*`` and
-``fab_in_*`` falls by about 70 ps. The setup of ``fab_in_*`` rises by 102 ps
-at SS, while that of ``pix_in_*`` falls by 21 ps and is negative at FF. The
-``scan_in[6:0]`` inputs need 150 ps less hold and 86 ps more setup at SS. The
-worst figures of the function models, in ps:
+comes 50 to 121 ps earlier at SS, and the hold of ``pix_in_*`` and
+``fab_in_*`` falls by 72 to 75 ps. The setup of ``fab_in_*`` rises by 66 ps
+at SS, while that of ``pix_in_*`` falls by 52 ps and is negative at TT and
+FF. The ``scan_in[6:0]`` inputs need 113 ps less hold and 81 ps more setup at
+SS. The worst figures of the function models, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -91,89 +88,91 @@ worst figures of the function models, in ps:
    * - ``pix_in_*``
      - setup
      - 77.9
-     - 56.8
+     - 25.5
      - 3.6
-     - -6.4
+     - -17.4
    * - ``pix_in_*``
      - hold
      - 231.1
-     - 162.1
+     - 156.3
      - 154.7
-     - 112.3
+     - 104.1
    * - ``pix_out_*``
      - clock-to-output max
      - 554.6
-     - 439.7
+     - 433.8
      - 311.4
-     - 247.8
+     - 248.4
    * - ``pix_out_*``
      - clock-to-output min
      - 473.0
-     - 375.5
+     - 380.4
      - 274.4
-     - 219.7
+     - 221.4
    * - ``fab_in_*``
      - setup
      - -45.1
-     - 57.0
+     - 21.1
      - -1.3
-     - 9.4
+     - 4.7
    * - ``fab_in_*``
      - hold
      - 248.5
-     - 176.7
+     - 176.1
      - 155.8
-     - 117.7
+     - 115.0
    * - ``fab_out_*``
      - clock-to-output max
      - 528.5
-     - 473.1
+     - 478.1
      - 298.4
-     - 261.8
+     - 265.2
    * - ``fab_out_*``
      - clock-to-output min
      - 472.4
-     - 395.0
+     - 399.2
      - 272.7
-     - 228.2
+     - 231.4
    * - ``rst_n`` to ``clk``
      - setup
      - -291.2
-     - -198.2
+     - -183.2
      - -185.7
-     - -129.4
+     - -120.3
    * - ``scan_in[6:0]``
      - setup
      - 145.8
-     - 231.4
+     - 226.5
      - 16.4
-     - 62.6
+     - 63.3
    * - ``scan_in[6:0]``
      - hold
      - 123.4
-     - -26.2
+     - 10.2
      - 107.6
-     - 20.3
+     - 44.1
    * - ``scan_out[6:0]``
      - clock-to-output max
      - 580.0
-     - 464.3
+     - 463.1
      - 337.2
-     - 262.0
+     - 275.6
    * - ``scan_out[6:0]``
      - clock-to-output min
      - 494.6
-     - 382.2
+     - 379.4
      - 279.1
-     - 229.7
+     - 229.1
 
-The ``ring_clk`` arcs move by 17.2 ps or less, except the latest
-``scan_out[7]`` arc at SS, which comes 30.3 ps earlier (857.8 ps against
-888.1 ps). The shift models still equal the function models.
+The ``ring_clk`` arcs move by 12 ps or less, with two exceptions. The latest
+``ring_out_*`` arc comes 34.6 ps later at SS (1017.1 ps against 982.5 ps) and
+18.8 ps later at FF, and the ``scan_out[7]`` arcs come 37 to 100 ps earlier
+(788.1 ps against 888.1 ps for the latest at SS). The shift models still equal
+the function models.
 
-The static drop estimate rises to 2.90% on ``VDD`` and 2.97% on ``VSS`` (2.52%
-and 2.35%), close to the block's 3% limit, with the worst point now beside the
-SRAM clock buffers at the north edge.
+The static drop estimate rises to 2.85% on both ``VDD`` and ``VSS`` (2.52% and
+2.35%), close to the block's 3% limit, with the worst point at the clock
+buffers of the SRAMs of pixel lines 0 and 1, in the channel between that pair.
 
 Hand-off folder
 ---------------
@@ -248,7 +247,7 @@ views stage therefore reads its own copies of the sequential libraries, with
 the condition of that arc removed. The function models are the same either
 way. In the run above the shift models came out equal to the function models,
 but for differences under 0.001 ps in the insertion delay of ``clk`` and under
-0.04 ps in the hold constraints of three ``ring_in_data`` bits at FF.
+0.005 ps in the hold constraint of ``ring_in_data[6]`` at FF.
 
 What the models hold and what they leave out:
 
@@ -298,19 +297,19 @@ the run above each pin is the one that sign-off chose at the same corner.
      - ``ring_clk`` register clock pin
      - Mean arrival (ps)
    * - SS
-     - ``u_pixel_linebuf.center_y[7]_reg_clone2/CLK``
-     - 276.5
-     - ``u_ring_node.capture_data[11]_reg/CLK``
-     - 100.0
+     - ``u_table_bank.chroma[465]_reg/CLK``
+     - 273.4
+     - ``u_ring_node.ring_out_data[25]_reg/CLK``
+     - 100.1
    * - TT
-     - ``u_shadow_bank.g_chroma[35].chroma_word[9]_reg/CLK``
-     - 205.7
-     - ``u_ring_node.capture_data[11]_reg/CLK``
-     - 70.8
+     - ``u_table_bank.curve_base[203]_reg/CLK``
+     - 203.7
+     - ``u_ring_node.ring_out_data[21]_reg/CLK``
+     - 71.0
    * - FF
-     - ``u_pixel_linebuf.g_bank[1].g_position[1].slot_pair[41]_reg/CLK``
-     - 165.4
-     - ``u_ring_node.capture_data[11]_reg/CLK``
+     - ``u_table_bank.curve_slope[15]_reg/CLK``
+     - 164.0
+     - ``u_ring_node.ring_out_addr[5]_reg/CLK``
      - 55.2
 
 Both modes chose the same registers. ``scripts/views_check.py`` reads each
@@ -337,12 +336,12 @@ its neighbours, and the top must keep those sides free for them.
      - M4
      - ``pix_in_*``, ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``rst_n``,
        ``ring_rst_n``, ``scan_en``, ``scan_in``
-     - y 13.88 to 56.51
+     - y 11.00 to 56.51
      - the scaler, which abuts, and the ring nodes before and after
    * - east
      - M4
      - ``pix_out_*``, ``scan_out``
-     - y 3.23 to 88.57
+     - y 3.52 to 94.91
      - the compositor
    * - south
      - M5
@@ -384,40 +383,40 @@ clock port.
      - ``ring_clk`` max (ps)
    * - func
      - SS
-     - 198.1
-     - 330.0
+     - 166.5
+     - 323.2
      - 65.5
-     - 82.9
+     - 84.9
    * - func
      - TT
-     - 163.1
-     - 249.2
-     - 49.1
-     - 60.9
+     - 141.6
+     - 232.0
+     - 48.7
+     - 62.7
    * - func
      - FF
-     - 133.6
-     - 204.9
-     - 40.1
-     - 49.2
+     - 127.8
+     - 184.7
+     - 39.4
+     - 50.9
    * - shift
      - SS
-     - 198.1
-     - 330.0
+     - 166.5
+     - 323.2
      - 65.5
-     - 82.9
+     - 84.9
    * - shift
      - TT
-     - 163.1
-     - 249.2
-     - 49.1
-     - 60.9
+     - 141.6
+     - 232.0
+     - 48.7
+     - 62.7
    * - shift
      - FF
-     - 133.6
-     - 204.9
-     - 40.1
-     - 49.2
+     - 127.8
+     - 184.7
+     - 39.4
+     - 50.9
 
 Both resets are asynchronous, active low, and synchronized by the block in
 three stages. Both clocks must run during either reset. The minimum low times
@@ -489,141 +488,141 @@ same figures in the run above.
    * - ``pix_in_*``
      - ``clk`` rise
      - setup
-     - 56.8
-     - 16.7
-     - -6.4
+     - 25.5
+     - -1.7
+     - -17.4
    * - ``pix_in_*``
      - ``clk`` rise
      - hold
-     - 162.1
-     - 128.2
-     - 112.3
+     - 156.3
+     - 121.0
+     - 104.1
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 439.7
-     - 315.2
-     - 247.8
+     - 433.8
+     - 314.5
+     - 248.4
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 375.5
-     - 276.8
-     - 219.7
+     - 380.4
+     - 279.8
+     - 221.4
    * - ``fab_in_*``
      - ``clk`` rise
      - setup
-     - 57.0
-     - 12.8
-     - 9.4
+     - 21.1
+     - 7.2
+     - 4.7
    * - ``fab_in_*``
      - ``clk`` rise
      - hold
-     - 176.7
-     - 135.3
-     - 117.7
+     - 176.1
+     - 135.1
+     - 115.0
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 473.1
-     - 337.5
-     - 261.8
+     - 478.1
+     - 341.7
+     - 265.2
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 395.0
-     - 289.1
-     - 228.2
+     - 399.2
+     - 292.8
+     - 231.4
    * - ``ring_in_*``
      - ``ring_clk`` fall
      - setup
      - -13.1
-     - -7.6
-     - -7.7
+     - -8.5
+     - -9.3
    * - ``ring_in_*``
      - ``ring_clk`` fall
      - hold
-     - 87.1
-     - 63.6
-     - 51.0
+     - 85.7
+     - 63.9
+     - 51.7
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 973.0
-     - 642.6
-     - 462.1
+     - 1017.1
+     - 673.5
+     - 484.3
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 799.2
-     - 533.0
-     - 386.6
+     - 810.0
+     - 539.7
+     - 391.0
    * - ``rst_n``
      - ``clk`` rise
      - setup
-     - -198.2
-     - -156.0
-     - -129.4
+     - -183.2
+     - -144.5
+     - -120.3
    * - ``rst_n``
      - ``ring_clk`` rise
      - setup
-     - 2.0
-     - -3.8
-     - -5.1
+     - 5.6
+     - -1.8
+     - -4.5
    * - ``ring_rst_n``
      - ``ring_clk`` rise
      - setup
-     - -26.9
-     - -22.9
-     - -19.9
+     - -5.5
+     - -10.0
+     - -10.7
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - setup
-     - 231.4
-     - 119.4
-     - 62.6
+     - 226.5
+     - 119.3
+     - 63.3
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - hold
-     - -26.2
-     - 4.2
-     - 20.3
+     - 10.2
+     - 34.1
+     - 44.1
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - setup
-     - 471.7
-     - 301.1
-     - 205.8
+     - 482.8
+     - 306.3
+     - 209.4
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - hold
-     - -316.3
-     - -204.7
-     - -142.5
+     - -323.7
+     - -209.7
+     - -143.7
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output max
-     - 464.3
-     - 334.1
-     - 262.0
+     - 463.1
+     - 341.9
+     - 275.6
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output min
-     - 382.2
-     - 285.1
-     - 229.7
+     - 379.4
+     - 283.9
+     - 229.1
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 857.8
-     - 586.9
-     - 437.3
+     - 788.1
+     - 536.0
+     - 396.3
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 851.8
-     - 582.2
-     - 429.8
+     - 782.1
+     - 528.2
+     - 386.0
 
 Scan
 ----
@@ -645,31 +644,31 @@ chain, with the flops that hold their bit inverted, is listed in
      - Falling-edge flops
    * - 0
      - ``clk``
-     - 1166
+     - 1164
      - 0
    * - 1
      - ``clk``
-     - 1163
+     - 1164
      - 0
    * - 2
      - ``clk``
-     - 1215
+     - 1221
      - 0
    * - 3
      - ``clk``
-     - 1204
+     - 1207
      - 0
    * - 4
      - ``clk``
-     - 1177
+     - 1172
      - 0
    * - 5
      - ``clk``
-     - 1166
+     - 1165
      - 0
    * - 6
      - ``clk``
-     - 1163
+     - 1164
      - 0
    * - 7
      - ``ring_clk``
@@ -686,13 +685,13 @@ A shift runs as follows:
    the chain's clock is low, after its falling edge. A bit driven in one low
    phase then leaves ``scan_out`` in the low phase as many periods later as
    the chain has flops, although chain 7 holds falling-edge flops.
-#. The longest chain sets the length of a load or an unload, 1215 periods
-   (12.15 us).
+#. The longest chain sets the length of a load or an unload, 1221 periods
+   (12.21 us).
 
 ``scripts/scan_flush.py`` simulates this on the final netlist. On the final
-netlist of the workspace build of commit ``e341f44``, with the chain list of its
-clock tree stage, every chain returned the bit true (not inverted) after its
-length, with both resets held high, in 2496 shifts.
+netlist of the build of commit ``d910141``, with the chain list of its clock
+tree stage, every chain returned the bit true (not inverted) after its length,
+with both resets held high, in 2508 shifts.
 
 Supply
 ------
@@ -792,15 +791,15 @@ sessions (SRAM paths).
    * - SRAMs (six)
      - 28.97
    * - clock tree
-     - 4.83
+     - 4.80
    * - registers
-     - 4.23
+     - 4.19
    * - logic
-     - 8.60
+     - 8.63
    * - total
-     - 46.62
+     - 46.59
    * - leakage, within the total
-     - 0.84
+     - 0.85
 
 .. list-table::
    :header-rows: 1
@@ -810,13 +809,13 @@ sessions (SRAM paths).
      - Static drop (mV)
      - Worst at (um)
    * - ``VDD``
-     - 2.90
-     - 20.3
-     - (70.47, 142.02)
+     - 2.85
+     - 20.0
+     - (70.47, 91.80)
    * - ``VSS``
-     - 2.97
-     - 20.8
-     - (70.47, 142.29)
+     - 2.85
+     - 20.0
+     - (70.47, 92.61)
 
 The worst slack of the paths that start or end at an SRAM pin:
 
@@ -829,28 +828,28 @@ The worst slack of the paths that start or end at an SRAM pin:
      - Hold (ps)
    * - func
      - SS
-     - 392.6
-     - 66.2
+     - 197.7
+     - 40.1
    * - func
      - TT
-     - 589.6
-     - 41.2
+     - 454.5
+     - 50.6
    * - func
      - FF
-     - 679.1
-     - 15.8
+     - 597.5
+     - 17.2
    * - shift
      - SS
-     - 9122.6
-     - 66.2
+     - 8927.7
+     - 40.1
    * - shift
      - TT
-     - 9319.6
-     - 41.2
+     - 9184.5
+     - 50.6
    * - shift
      - FF
-     - 9409.1
-     - 15.8
+     - 9327.5
+     - 17.2
 
 The hold margin at FF is the smallest, as the SRAM keeps its typical timing
 while the cells around it speed up.

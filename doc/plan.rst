@@ -335,27 +335,27 @@ about 50,000, which counted the mapped logic and flops but not what scan,
 the clock tree and hold repair add. Synthesis maps about 60,000 cells (59,776
 on the frozen RTL). Each flop that gains a scan multiplexer becomes ``SDFHx1``,
 whose only output is ``QN``, so an inverter restores the polarity where a
-load needs it. The clock tree with its 648 gate copies, and the buffers of
+load needs it. The clock tree with its 647 gate copies, and the buffers of
 repair, follow. Hold cells are the largest addition, mostly on functional
 paths and on the ``ring_clk`` chain. Two lanes are kept,
 because one lane would give 1 Gpixel/s, under the 1.19 Gpixel/s of 4K120 with
 blanking. Releases 1.0 to 1.2 placed 77,000 to 80,000 cells, with about 9,000
 buffers kept from the timing-driven passes of global placement. The final
-database of the build of commit ``e341f44`` (release 1.3) holds these placed
+database of the build of commit ``d910141`` (release 1.3) holds these placed
 cells (``make cell-kinds``, ``scripts/cell_kinds.tcl``):
 
 ================================  =======  =======  =========
 Kind                              Cells    Share    Area um2
 ================================  =======  =======  =========
-flops                               8,336    12.5%    3,044.4
-register clones                       111     0.2%       42.4
-inverters behind QN-only flops      4,064     6.1%      182.9
-clock buffers and gates             1,263     1.9%      332.6
-hold cells                          4,203     6.3%      428.9
-port and ``scan_en`` buffers        1,480     2.2%      160.3
-placement and repair buffers          729     1.1%      131.6
-logic                              46,665    69.8%    4,912.6
-total                              66,851   100.0%    9,235.7
+flops                               8,336    12.4%    3,043.4
+register clones                       114     0.2%       43.4
+inverters behind QN-only flops      4,067     6.1%      183.4
+clock buffers and gates             1,188     1.8%      335.6
+hold cells                          4,404     6.6%      449.1
+port and ``scan_en`` buffers        1,458     2.2%      158.0
+placement and repair buffers          744     1.1%      135.2
+logic                              46,675    69.7%    4,915.9
+total                              66,986   100.0%    9,263.9
 ================================  =======  =======  =========
 
 Taps (4,214), fill and decap cells and the six SRAMs are not counted. The
@@ -449,7 +449,7 @@ The registers behind a gate are cut at the median across their wider side
 until each group holds at most 20 registers and spans at most 30 um (half
 perimeter). Each group gets a copy of the gate, an ``ICGx4`` with the same
 clock, enable and test enable, placed at the group's center, and the copy
-drives its registers directly. The 177 gates of the RTL become 648 on the
+drives its registers directly. The 177 gates of the RTL become 647 on the
 placement of release 1.3.
 Copies of a gate are equivalent by construction, so the netlist still matches
 the RTL register by register. The tree builder is then given the two clock
@@ -479,10 +479,11 @@ An early pin takes some of that, at the cost of setup that the address and data
 paths have to spare (800 ps or more into the SRAM), and it gives the same time
 to the read paths, which start 218 ps after the SRAM's clock. Each feeder takes
 a whole tap of the register tree, and the pins sit at the far corners of the
-SRAMs, so on the build of commit ``e341f44`` the pins arrive 32 to 67 ps before
-the ungated trunk's mean at SS (46 ps on average), but between 29 ps before and
-15 ps after it at FF, where hold is timed, and both luma pins come after it
-there. The hold repair then covers the rest. These figures rest on the
+SRAMs, so on the build of commit ``d910141`` the pins arrive 36 to 98 ps before
+the ungated trunk's mean at SS (64 ps on average), but between 36 ps before and
+11 ps after it at FF, where hold is timed. The pin of luma line 1 is the
+earliest at both corners, and only that of luma line 0 comes after the trunk
+at FF. The hold repair then covers the rest. These figures rest on the
 typical-only SRAM model.
 
 Scan
@@ -574,9 +575,9 @@ runs in sessions that save nothing, because it reorders every wire of the
 database it runs on and drops the router's patches, and a database saved after
 it fails routing, DRC and LVS. The hold margins above cover the change from
 placement estimates to routed wires on the touched nets. The setup margin does
-not: on the build of release 1.3 the setup half ended at +10.3 ps on its
-estimates and read -1.4 ps once the hold half was routed and extracted, and the
-``trim`` stage closed the rest.
+not: on the build of release 1.3 the setup half ended at +10.0 ps on its
+estimates and read +3.0 ps once the hold half was routed and extracted, and the
+``trim`` stage closed the rest to +31 ps.
 
 The ``trim`` stage then works on the final routing without touching it. A
 cell's LVT, RVT and SLVT flavours share their footprint and pin shapes, so a

@@ -90,9 +90,9 @@ same bench, coverage and default-draw mutant figures.
        catches
    * - gate level
      - all 12 runs pass on the synthesized and the routed netlists from three
-       random starts and all ones (whole sign-off run on the workspace build
-       of ``e341f44``, release 1.3, 24 of 24 items), with the clock gates
-       split into 648 copies
+       random starts and all ones (whole sign-off run on the build of
+       ``d910141``, release 1.3, 24 of 24 items), with the clock gates split
+       into 647 copies
 
 Surviving mutants
 -----------------
@@ -148,13 +148,14 @@ Project checks
 --------------
 
 The project's own scripts cover what sign-off does not measure. Each was seen
-to fail once on a broken copy of the build (``make own-negative``, 19 of 19 on
-the workspace build of release 1.3), and each passed on the workspace build of
-commit ``e341f44`` (release 1.3; ``make
-own-checks``, ``make records``, ``make clock-reports``, ``make handoff`` and
-``make prove``). The clock tree report's bad input was seen to fail again on
-release 1.1's build, after its estimate mode had first let it pass. The power
-breakdown is new in release 1.3 and fails on a power table cut in half.
+to fail once on a broken copy of the build (``make own-negative``, 20 of 20 on
+the build of commit ``d910141``, release 1.3), and each passed on that build
+(``make own-checks``, ``make records``, ``make clock-reports`` and ``make
+handoff``, with ``make prove`` on the same RTL). The clock tree report's bad
+input was seen to fail again on release 1.1's build, after its estimate mode
+had first let it pass. The power breakdown is new in release 1.3 and fails on
+a power table cut in half. The pin list check is new with the build of
+``d910141`` and fails on a list with one pin moved.
 
 .. list-table::
    :header-rows: 1
@@ -164,25 +165,28 @@ breakdown is new in release 1.3 and fails on a power table cut in half.
      - Result on the signed-off build
    * - scan flush
      - one SI pin of chain 3 tied to 0
-     - 8 chains, 8,447 flops, every pattern returned
+     - 8 chains, 8,450 flops, every pattern returned
    * - four-state reset check
      - the ``pix_out_valid`` flop fed from its own output
      - 7 control outputs known after each reset
    * - stage report
      - four delay cells ahead of a stage05 register
-     - spread 165.5 ps against 250 ps
+     - spread 184.0 ps against 250 ps
    * - SLVT share
      - two of three cells renamed to SLVT
-     - 6.4% against 35%
+     - 7.6% against 35%
    * - clone report, clone stage
      - a clone paired with the wrong register
-     - 111 clones pass
+     - 114 clones pass
    * - clone report, final layout
      - a clone that is not in the layout
-     - 111 clones of 96 registers timed
+     - 114 clones of 100 registers timed
    * - floorplan and scan check
      - a ``ring_clk`` flop moved into chain 0
      - pass
+   * - pin list of the floorplan check
+     - one pin of the list moved 0.096 um north
+     - 841 signal pins where the list places them
    * - timing views and LEF abstract
      - the SS view given as the FF view
      - 841 ports, 856 arcs a mode ordered FF < TT < SS
@@ -194,7 +198,7 @@ breakdown is new in release 1.3 and fails on a power table cut in half.
      - figure tables of the hand-off folder
    * - untouched routing of the ECO stage
      - one untouched net in fifty moved by one unit
-     - 72 of 67,288 untouched nets changed (0.11%, limit 0.5%)
+     - 67 of 67,480 untouched nets changed (0.10%, limit 0.5%)
    * - flow path reports
      - a SPEF without half the nets
      - every loaded net annotated
@@ -206,16 +210,16 @@ breakdown is new in release 1.3 and fails on a power table cut in half.
      - ten paths paired
    * - clock tree by branch
      - a SPEF without the ungated trunk's leaves
-     - 8,254 registers, 648 gates, skew 53.0 ps at SS
+     - 8,257 registers, 647 gates, skew 57.4 ps at SS
    * - hold cells by cause
      - a scan flop's SI fed by a logic gate
-     - 4,203 hold cells classified
+     - 4,404 hold cells classified
    * - placed cells by kind
      - an extra buffer named ``stray_buffer``
-     - 66,851 cells, equal to the flow's count
+     - 66,986 cells, equal to the flow's count
    * - power by unit and kind
      - sign-off's table of power by instance cut in half
-     - 66,851 cells, 17.654 mW as sign-off reports
+     - 66,986 cells, 17.628 mW as sign-off reports
    * - k-induction proofs
      - six mutated copies of the RTL
      - both proofs and their covers pass

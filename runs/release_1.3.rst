@@ -1,64 +1,40 @@
 Release 1.3
 ===========
 
-Release 1.3 is commit ``e341f44``, the layout built again from the RTL of
-release 1.2 with no ECO base. It meets every check of the sign-off and three
-of the four goals that release 1.1 left open. The standard cells' power stays
-open after its third attempt.
+Release 1.3 is commit ``3840d61``, the layout built again from the RTL of
+release 1.2 with no ECO base, on the outline, pins, SRAM placement and power
+grid of release 1.2. It meets every check of the sign-off and three of the
+four goals that release 1.1 left open. The standard cells' power stays open
+after its third attempt.
+
+A first build of release 1.3, commit ``e341f44``, met the same checks and
+goals but placed the west and east pins again from its own placement, and 257
+of them moved against release 1.2. That build is superseded. The builds that
+followed it, and the three faults that the new placement brought out, are
+under Builds below.
 
 Release build
 -------------
 
-A fresh clone of ``e341f44``, beside the workspace so that ``lock`` compares
-the limits, with an empty build folder and an empty ``HOME``, was built with
-one ``make NUM_THREADS=8 CI_CORES=10``. That ran every stage from synthesis of
-``rtl/`` to the final database, the views, the whole sign-off, the project's
-own checks, the records, the hand-off folder and the negative runs, and exited
-0 after 6,259 s. ``signoff run signoff/itm.toml --release`` then ran in the
-same clone in 521 s, and ``git status --porcelain`` was empty after both, so
-the build changed no tracked file.
+The release build is one ``make NUM_THREADS=8 CI_CORES=10`` in a fresh clone of
+``3840d61``, beside the workspace so that ``lock`` compares the limits, with an
+empty build folder and an empty ``HOME``, followed by ``signoff run
+signoff/itm.toml --release`` in the same clone. Every database, DEF and netlist
+it has written so far, from synthesis through the ECO stage, is byte-identical
+to that of the build of ``d910141`` (the SPEF files differ in their date
+line), which ran from the route stage of the clean build of ``9a327d4`` with 7
+threads. The figures in this record come from the whole sign-off run of that
+build, recorded with ``--record`` (``runs/signoff.csv``): SIGNOFF OPEN, 28
+passed, with the power goal alone open. The make of that build exited 0 in
+5,381 s from the ECO stage, with its own checks, records, hand-off folder and
+20 of 20 negative runs.
 
-.. code-block:: text
-
-   SIGNOFF OPEN itm (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults   (make)
-   negative: 19 of 19 checks failed as expected                                                                         (make)
-   PASS  lock         3 of 3 items passed, 0 s                                                                            (--release)
-   PASS  equiv        6 of 6 items passed, 137 s
-   PASS  rtl          6 of 6 items passed, 428 s
-   PASS  drc          3 of 3 items passed, 462 s
-   FAIL  goals        8 of 9 items passed, 0 s
-           fail standard_cell_power_mw: 17.655 (at most 16.5) [open: ...]
-   PASS  record       20 of 20 items passed, 0 s
-   SIGNOFF FAIL itm (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
-
-``--release`` fails on the power goal alone, which ``signoff/pending`` lists,
-since a release takes no open row. The release is therefore not signed off.
-Every stage database, DEF and netlist from the clone stage on is
-byte-identical to that of the workspace build, whose sign-off run gave the
-figures below. The place stage's DEF differs in the orientation of two hold
-cells (``scan_hold19601`` and ``scan_hold20128``), and the clone stage's
-database is identical again. The hand-off folder holds 20 files and passed the
-views check.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Wall time (s)
-   * - synth, floorplan, place, clone
-     - 41, 18, 640, 70
-   * - cts, route
-     - 252, 1,391
-   * - eco, trim, final
-     - 1,370, 295, 100
-   * - views (six sessions)
-     - 308
-
-CI (``.ci/run``, which runs ``make ci``) gave 6 passed and 0 failed with four
-threads in clean clones of ``66b5c76``, whose flow differs from ``e341f44``
-only in the trim stage, and of ``21a8ea7``, which holds ``e341f44`` and its
-records. Releases 1.0, 1.1 and 1.2 stay buildable from
-``d981e86``, ``c5ff4b2`` and ``146db65`` in the same way.
+CI (``.ci/run``, which runs ``make ci``) gave 6 passed and 0 failed in a clean
+clone of ``158ff34`` in 1,676 s, run with the distribution's Python first on
+the PATH. The first attempt, on ``3840d61``, failed its model tests there,
+since pip refused to install pytest into that Python, and ``.ci/run`` now takes
+pytest and numpy from the distribution. Releases 1.0, 1.1 and 1.2 stay
+buildable from ``d981e86``, ``c5ff4b2`` and ``146db65``.
 
 Changes
 -------
@@ -102,8 +78,43 @@ EST-0104, so the clock-pin slew repair now comes after the setup repair. A half
 whose detailed route stops with DRT-1231 runs once more and routes the nets of
 the named pins again (``8d6d8e4``).
 
-Runs
-----
+**Pins of release 1.2.** The place stage places the west and east pins from
+``flow/itm/pins_release_1.2.tsv``, which ``scripts/pins_from_def.py`` wrote
+from the DEF of release 1.2 (``41a2228``, commit of the change). The list gives the layer, centre and
+size of all 841 signal pins. The south and north pins are placed by rule in
+the floorplan as before, and the floorplan check now compares every signal
+pin of the placed block with the list (Pins, below).
+
+**Clock inverters in scan units.** The scan regrouping at the clock tree stage
+walks the link between a register and its clone, and took only ``BUF``,
+``INV`` and ``HB`` cells there. With the new pins, timing repair at the clone
+stage swapped one clone's ``INVx2`` for ``CKINVDCx8_ASAP7_75t_SL``, and the
+stage stopped (``9a327d4``):
+
+.. code-block:: text
+
+   Error: cts.tcl, 44 scan: g_lane\[1\].u_lane.align\[1\].delay_chroma\[9\]_reg_clone1_inverter sits inside a unit of chain 4
+
+The walk, and the floorplan check's, now count ``CKINV`` cells as inverters.
+
+**SE slew on extracted wires.** The setup half of the ECO stage repairs the
+``scan_en`` tree with its case analysis released and buffers SE pins over
+224 ps, all on placement estimates for the nets it changes. In the build of
+``9a327d4`` it buffered one long ``scan_en`` net (``BUFx24`` 51 um from 80
+loads, 16 of them clock gate copies of the shadow bank), and sign-off then
+read 13 SE pins over the 320 ps limit at FF, up to 334.2 ps. The hold half
+now checks SE slew again on the setup half's extraction, at FF with the case
+analysis released, and buffers pins over 280 ps (``d910141``). On that build it
+buffered 20 and 8 pins of two nets, and sign-off's worst SE slew fell to
+280.1 ps at FF.
+
+**Gate clones in the kind reports.** Timing repair cloned two gates in this
+build (``clone<N>``, both ``OAI21x1``), where the first build had none, and
+``scripts/cell_kinds.tcl`` and ``scripts/power_kinds.tcl`` stopped on them as
+cells of no kind. Both count them as logic now (``3840d61``).
+
+Builds
+------
 
 .. list-table::
    :header-rows: 1
@@ -124,10 +135,33 @@ Runs
      - +28.1
      - +10.4
      - every check passes but ``goals``, setup 1.9 ps under the kept margin
-   * - candidate (``e341f44``), workspace build
+   * - first candidate (``e341f44``), workspace build and a clean build
+       that gave the same databases
      - +31.1
      - +10.4
-     - SIGNOFF OPEN, 28 passed, only the power goal open
+     - SIGNOFF OPEN, 28 passed, only the power goal open; west and east pins
+       moved against release 1.2, superseded
+   * - pins of release 1.2 (``41a2228``), clean build
+     -
+     -
+     - stopped after 1,120 s at the clock tree stage, on a clone's inverter
+       swapped for ``CKINVDCx8``
+   * - scan units take clock inverters (``9a327d4``), clean build
+     - +31.0
+     - +10.1
+     - SIGNOFF FAIL on ``electrical`` alone: 13 SE pins over 320 ps at FF, up
+       to 334.2 ps, on one ``scan_en`` net to the shadow bank's gate copies
+   * - SE slew checked on extraction (``d910141``), workspace build from the
+       route stage of the build of ``9a327d4``
+     - +31.1
+     - +10.1
+     - SIGNOFF OPEN, 28 passed, only the power goal open; ``make
+       clock-reports`` stopped on two gate clones of no kind
+   * - release (``3840d61``), clean build
+     - 
+     - 
+     - databases equal to those of ``d910141`` through the ECO stage; sign-off
+       running
 
 Two more draws of the DRC deck on the trial (``--seed`` 1 and 2) found one of
 the two markers again and no other. The route stage of the first build, which
@@ -145,81 +179,119 @@ Pins
 ----
 
 The outline, the SRAM placement, the power grid and the south and north pins
-(``clk``, ``fab_in_*``, ``fab_out_*``) are those of release 1.2, since the
-floorplan stage and the fixed pin script place them by rule. The west and east
-pins are not. The place stage places them with ``place_pins`` from a first
-global placement, within their edge regions, and the new synthesis and
-placement moved the registers behind them. Against release 1.2's abstract,
-173 of the 178 west pins and all 84 east pins lie elsewhere on their edge, up
-to 15.36 um (west) and 43.78 um (east) away, in another order
-(doc/integration.rst, Release 1.3). No report of this build asked for that
-change, so it breaks the rule that the pins stay as in release 1.2, and the
-top must connect the scaler and the compositor to the new positions. The fix
-for the next build is a pin list written from release 1.2's DEF by a committed
-script and placed with ``place_pin`` ahead of global placement. A trial of the
-place stage that way, on this release's floorplan database, held all 843 pins
-at release 1.2's places. It gave -16.1 ps of worst setup and -395.9 ps of total
-negative slack on estimates, against -10.6 and -255.2 ps with the pins placed
-from the placement, and 66,938 placed cells. It was not taken past placement,
-so release 1.3 carries the moved pins.
+(``clk``, ``fab_in_*``, ``fab_out_*``) follow from the floorplan scripts by
+rule, so a new build gives them as in release 1.2. The west and east pins did
+not: the first build of release 1.3 placed them with ``place_pins`` from its
+own first global placement, and 173 of the 178 west pins and all 84 east pins
+moved along their edge, up to 15.36 um (west) and 43.78 um (east). No report of
+that build asked for the change.
+
+The place stage now places the 262 west and east pins from
+``flow/itm/pins_release_1.2.tsv`` with ``place_pin``, after the first global
+placement and ahead of the timing-driven one, and the second ``place_pins``
+after the scan stitching is gone. The list holds every signal pin of
+release 1.2's DEF (``146db65``, ``build/itm/patched/itm.def``) and records that
+file's sha256. The floorplan check compares each signal pin of the placed
+block with it by layer, centre and size. On the first build of release 1.3 it
+failed with 257 pins moved, and it passes on this release with 0 moved. The
+held pins are FIXED in the DEF, where release 1.2 had them PLACED.
+
+.. code-block:: text
+
+   ok    841 signal pins as in flow/itm/pins_release_1.2.tsv (841 listed), 0 moved , 0 unlisted
+
+The held pins cost the place stage 5.5 ps of worst setup on estimates
+(-16.1 ps, total -395.9 ps, against -10.6 and -255.2 ps), which routing, the
+ECO stage and the trim recovered: sign-off reads +31.1 ps at SS as before.
+The abstract of the hand-off folder, ``itm.lef``, is byte-identical to that of
+release 1.2 (sha256 ``0aafa1b7d008``), so the top keeps its pin connections.
 
 Release 1.2 against release 1.3
 -------------------------------
 
-Sign-off of the workspace build of ``e341f44``. Power figures rest on the
-typical-only SRAM model and are estimates.
+Sign-off of the build of ``d910141``, beside the first build of release 1.3
+(``e341f44``). Power and IR figures rest on the typical-only SRAM model and are
+estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
+     - First build (``e341f44``)
      - Release 1.3
    * - mean clock arrival at SS (ps)
      - 361.8
      - 276.5
+     - 273.4
    * - clock skew (ps)
      - 58.1
      - 51.9
+     - 53.5
    * - clock-pin slew at TT (ps)
      - 52.6
      - 39.9
+     - 40.9
+   * - port-register skew, ``shift`` / ``func`` (ps)
+     - 36.0 / 22.3
+     - 18.1 / 18.1
+     - 15.3 / 13.2
    * - setup at SS, ``func`` / ``shift`` (ps)
      - +30.0 / +80.6
      - +31.1 / +92.8
+     - +31.1 / +73.6
    * - hold at FF, both modes (ps)
      - +14.9
      - +10.4
+     - +10.1
    * - placed cells
      - 76,965
      - 66,851
+     - 66,986
    * - cell area (um2)
      - 10,153.4
      - 9,235.7
+     - 9,263.9
    * - hold cells
      - 7,814
      - 4,203
+     - 4,404
    * - clock gates
      - 177
      - 648
+     - 647
    * - power on the workload (mW)
      - 46.90
      - 46.62
+     - 46.59
    * - standard cells: clock / combinational / sequential (mW)
      - 4.19 / 9.49 / 4.25
      - 4.83 / 8.60 / 4.23
+     - 4.80 / 8.63 / 4.19
    * - static IR drop
      - 2.52%
      - 2.97%
+     - 2.85%
+   * - worst SE slew at FF (ns)
+     - 
+     - 0.293
+     - 0.280
    * - wire length (um)
      - 463,246
      - 497,669
+     - 503,323
    * - stage spread (ps)
      - 173.2
      - 165.5
+     - 184.0
    * - register clones
      - 147
      - 111
+     - 114
 
-The three goals of the clock arrival, the placed cells and the cell area leave
-``signoff/pending``. The power goal stays there with its three attempts.
+The wire grew by 1.1% with the held pins. The worst ``shift`` setup, from
+``scan_in[7]`` through its hold delay cells to the first flop of the
+``ring_clk`` chain, fell from +92.8 to +73.6 ps against a limit of zero. The
+three goals of the clock arrival, the placed cells and the cell
+area leave ``signoff/pending``. The power goal stays there with its three
+attempts.
