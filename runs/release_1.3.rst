@@ -16,18 +16,44 @@ under Builds below.
 Release build
 -------------
 
-The release build is one ``make NUM_THREADS=8 CI_CORES=10`` in a fresh clone of
-``3840d61``, beside the workspace so that ``lock`` compares the limits, with an
-empty build folder and an empty ``HOME``, followed by ``signoff run
-signoff/itm.toml --release`` in the same clone. Every database, DEF and netlist
-it has written so far, from synthesis through the ECO stage, is byte-identical
-to that of the build of ``d910141`` (the SPEF files differ in their date
-line), which ran from the route stage of the clean build of ``9a327d4`` with 7
-threads. The figures in this record come from the whole sign-off run of that
-build, recorded with ``--record`` (``runs/signoff.csv``): SIGNOFF OPEN, 28
-passed, with the power goal alone open. The make of that build exited 0 in
-5,381 s from the ECO stage, with its own checks, records, hand-off folder and
-20 of 20 negative runs.
+A fresh clone of ``3840d61``, beside the workspace so that ``lock`` compares
+the limits, with an empty build folder and an empty ``HOME``, was built with
+one ``make NUM_THREADS=8 CI_CORES=10``. That ran every stage from synthesis of
+``rtl/`` to the final database, the views, the whole sign-off, the project's
+own checks, the records, the hand-off folder and the negative runs, and exited
+0 after 8,556 s, part of it beside the CI run below. ``signoff run
+signoff/itm.toml --release`` then ran in the same clone in 929 s, and ``git
+status --porcelain`` was empty after both, so the build changed no tracked
+file.
+
+.. code-block:: text
+
+   SIGNOFF OPEN itm (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults   (make)
+   negative: 20 of 20 checks failed as expected                                                                         (make)
+   PASS  lock         3 of 3 items passed, 0 s                                                                            (--release)
+   PASS  electrical   13 of 13 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 315 s
+   PASS  rtl          6 of 6 items passed, 852 s
+   PASS  drc          3 of 3 items passed, 866 s
+   FAIL  goals        8 of 9 items passed, 0 s
+           fail standard_cell_power_mw: 17.628 (at most 16.5) [open: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL itm (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``--release`` fails on the power goal alone, which ``signoff/pending`` lists,
+since a release takes no open row. The release is therefore not signed off.
+Every stage database, DEF and netlist of the release build, from synthesis to
+the final database and the LEF abstract, is byte-identical to that of the
+build of ``d910141``, which ran from the route stage of the clean build of
+``9a327d4`` with 7 threads. The SPEF files differ in their date line, the GDS
+files in the dates of their library and structure records, and the FF timing
+models in the order of the two setup arcs of ``rst_n``. The two sign-off runs
+give the same figures but for the time of the RTL simulation, and so do the
+records (clone, stage, worst-path, timer-agreement and power tables). The
+figures in this record, and ``runs/signoff.csv``, come from the sign-off of
+``d910141``, recorded with ``--record``. The pending row of the release commit
+still quotes the first build's 17.65 mW; it was renewed after the release
+build with that build's figures.
 
 CI (``.ci/run``, which runs ``make ci``) gave 6 passed and 0 failed in a clean
 clone of ``158ff34`` in 1,676 s, run with the distribution's Python first on
@@ -158,10 +184,10 @@ Builds
      - SIGNOFF OPEN, 28 passed, only the power goal open; ``make
        clock-reports`` stopped on two gate clones of no kind
    * - release (``3840d61``), clean build
-     - 
-     - 
-     - databases equal to those of ``d910141`` through the ECO stage; sign-off
-       running
+     - +31.1
+     - +10.1
+     - SIGNOFF OPEN, 28 passed, only the power goal open; ``--release`` fails
+       on that goal alone; databases equal to those of ``d910141``
 
 Two more draws of the DRC deck on the trial (``--seed`` 1 and 2) found one of
 the two markers again and no other. The route stage of the first build, which

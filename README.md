@@ -33,11 +33,15 @@ cells' power on the workload is still open at 17.63 mW against 16.5 mW after
 its third attempt, and stands in `signoff/pending` with its figure and cause.
 Setup keeps the +30 ps margin of release 1.2 (+31.1 ps at SS), and hold is
 +10.1 ps at FF in both modes, above the ECO stage's 5 ps margin.
-The figures below come from the sign-off run of the build of commit
-`d910141`, recorded with `--record` (runs/release_1.3.rst). One `make` in a
-fresh clone of `3840d61`, from an empty build folder, repeated every database
-of that build byte for byte through the ECO stage; its sign-off and
-`signoff run --release` are still running as this is written. The RTL is frozen at `37b242f`.
+One `make` in a fresh clone of `3840d61`, from an empty build folder, built
+the layout, the views and the hand-off folder, ran the whole sign-off (SIGNOFF
+OPEN, 28 passed, `lock` and `record` among them), the project's own checks and
+their 20 negative runs, and exited 0 in 8,556 s. `signoff run --release` then
+failed on the power goal alone, and the build changed no tracked file. The
+figures below come from the sign-off run of the build of commit `d910141`,
+recorded with `--record`; every database, DEF and netlist of the release build
+equals that build's, and its sign-off figures are the same
+(runs/release_1.3.rst). The RTL is frozen at `37b242f`.
 
 A first build of release 1.3, commit `e341f44`, placed the west and east pins
 again from its own placement and moved 257 of them against release 1.2. It is
