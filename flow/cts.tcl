@@ -15,7 +15,7 @@ set_dont_use $dont_use
 check_port_registers
 
 # clock gates copied for each placement cluster of their registers
-split_clock_gates $gate_group_size $gate_group_span $gate_cell $dir/gate_split.tsv
+split_clock_gates $gate_group_size $gate_group_span $gate_merge_below $gate_merge_span $gate_cell $dir/gate_split.tsv
 detailed_placement
 
 # tree on M5 wire estimates, SRAM clock pins left out while it is built

@@ -20,9 +20,10 @@ set setup_floor [expr {min($setup_before, $setup_target)}]
 puts [format "trim setup before: %.1f ps at SS after %d hold swaps" $setup_before [llength $swaps]]
 
 # Power: a flavour slower on logic cells whose paths and nets kept 60 ps of setup at SS in both modes
-# at the ECO stage's extraction, in batches. A slower cell's output slew still reaches the critical
-# paths that share its loads, so each batch may cost up to 10 ps of worst setup in all, which the
-# setup rounds below take back; a batch past that is undone and the next is half as large.
+# at the ECO stage's extraction, in batches of 250 down the whole list. A slower cell's output slew
+# still reaches the critical paths that share its loads, so the swaps together may cost up to 10 ps of
+# worst setup, which the setup rounds below take back. A batch past that is undone and tried again as
+# two halves, down to batches of 8, which are dropped, and the list goes on.
 set power_guard 60.0
 set setup_table [read_slack_table $build/eco/itm_inst_slack.tsv]
 set net_table [read_slack_table $build/eco/itm_net_slack.tsv]
@@ -41,25 +42,31 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend candidates [list [get_cells [verilog_name [$inst getName]]] $inst $master]
 }
 set power_floor [expr {$setup_before - 10.0}]
-set power_swaps 0
-set batch 4000
-while {[llength $candidates] && $batch >= 250} {
-    set chunk [lrange $candidates 0 [expr {$batch - 1}]]
+set power_batch 250
+set power_smallest 8
+
+# swaps a batch and keeps it when worst setup stays above the floor; returns the swaps kept
+proc power_batch {chunk floor smallest} {
     set undo {}
     foreach item $chunk {
         lassign $item cell inst master
         lappend undo [list $cell [swap $cell $inst $master]]
     }
-    if {[worst_slack -max] < $power_floor} {
-        foreach item [lreverse $undo] { unswap {*}$item }
-        set batch [expr {$batch / 2}]
-        continue
-    }
-    incr power_swaps [llength $chunk]
-    set candidates [lrange $candidates $batch end]
+    if {[worst_slack -max] >= $floor} { return [llength $chunk] }
+    foreach item [lreverse $undo] { unswap {*}$item }
+    if {[llength $chunk] <= $smallest} { return 0 }
+    set half [expr {[llength $chunk] / 2}]
+    return [expr {[power_batch [lrange $chunk 0 [expr {$half - 1}]] $floor $smallest] +
+        [power_batch [lrange $chunk $half end] $floor $smallest]}]
+}
+
+set power_swaps 0
+for {set first 0} {$first < [llength $candidates]} {incr first $power_batch} {
+    set chunk [lrange $candidates $first [expr {$first + $power_batch - 1}]]
+    incr power_swaps [power_batch $chunk $power_floor $power_smallest]
 }
 puts [format "trim power: %d swaps a flavour slower of %d candidates, %.1f ps at SS" $power_swaps \
-    [expr {$power_swaps + [llength $candidates]}] [worst_slack -max]]
+    [llength $candidates] [worst_slack -max]]
 set setup_floor [expr {min([worst_slack -max], $setup_target)}]
 
 # setup: one flavour faster on the longest paths, where hold at FF has room; registers keep their

@@ -113,6 +113,13 @@ set gate_group_size 20
 set gate_group_span 30.0
 set gate_cell ICGx4_ASAP7_75t_R
 
+# A group of fewer than six registers joins its nearest sibling while the two hold at most 20
+# registers within 45 um (half perimeter). On the placement of release 1.4 this leaves 537 gates and
+# copies against 706, and 516 clock buffers against 605; 60 um left 507 and 468, but 166 copies took
+# ICGx8DC against 140, for about the same clock power on the tree's estimates.
+set gate_merge_below 6
+set gate_merge_span 45.0
+
 # A gate whose registers see more than 55 ps of clock slew at SS on the tree's estimates takes the
 # strongest gate cell before the branches are balanced. Resized in the ECO stage instead, 34 gates
 # moved their registers up to 19 ps early and cost that much setup after its repair.

@@ -27,13 +27,45 @@ proc centre_of {group} {
         [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
+# A group of fewer than the given count of registers joins the sibling group nearest to its centre,
+# smallest group first, while the joined group holds at most size registers and spans at most the
+# merge span in um. Without it the span cut leaves copies of one to five registers, each a clock pin
+# that the gate tree drives every cycle, and their number follows small moves of the placement.
+proc merge_small_groups {groups size span below} {
+    while {1} {
+        set best {}
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            set small [lindex $groups $i]
+            set count [llength $small]
+            if {$count >= $below} continue
+            lassign [centre_of $small] sx sy
+            for {set j 0} {$j < [llength $groups]} {incr j} {
+                if {$j == $i} continue
+                set other [lindex $groups $j]
+                if {$count + [llength $other] > $size} continue
+                if {[to_um [tcl::mathop::+ {*}[sink_span [concat $small $other]]]] > $span} continue
+                lassign [centre_of $other] ox oy
+                set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+                if {$best eq "" || $count < [lindex $best 0] ||
+                    ($count == [lindex $best 0] && $distance < [lindex $best 1])} {
+                    set best [list $count $distance $i $j]
+                }
+            }
+        }
+        if {$best eq ""} { return $groups }
+        lassign $best count distance i j
+        lset groups $j [concat [lindex $groups $j] [lindex $groups $i]]
+        set groups [lreplace $groups $i $i]
+    }
+}
+
 # A clock gate with more registers than the limit gets one copy for each placement cluster of its
 # registers, at the cluster's centre, with the same clock, enable and test enable. Each copy then
 # drives a shallow tree, where the original drove one deep tree across its whole group.
-proc split_clock_gates {size span cell report} {
+proc split_clock_gates {size span merge_below merge_span cell report} {
     set block [ord::get_db_block]
     set out [open $report w]
-    puts $out "gate\tregisters\tcopies\tlargest\twidest_um"
+    puts $out "gate\tregisters\tcut\tcopies\tlargest\twidest_um"
     set master [[ord::get_db] findMaster $cell]
     set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
         [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
@@ -52,9 +84,11 @@ proc split_clock_gates {size span cell report} {
         }
         $gate swapMaster $master
         set groups [bisect_sinks $sinks $size $span]
+        set cut [llength $groups]
+        set groups [merge_small_groups $groups $size $merge_span $merge_below]
         set sizes [lmap group $groups {llength $group}]
         set spans [lmap group $groups {to_um [tcl::mathop::+ {*}[sink_span $group]]}]
-        puts $out [format "%s\t%d\t%d\t%d\t%.1f" [$gate getName] [llength $sinks] [llength $groups] \
+        puts $out [format "%s\t%d\t%d\t%d\t%d\t%.1f" [$gate getName] [llength $sinks] $cut [llength $groups] \
             [tcl::mathfunc::max {*}$sizes] [tcl::mathfunc::max {*}$spans]]
         set index 0
         foreach group $groups {
