@@ -163,9 +163,10 @@ test or run that covers it. Bench runs are named by their plusargs.
        ``ICGx8DC``) every cycle, so these copies cost about 0.30 mW with
        0.24 mW more in their delay cells.
      - medium
-     - Not fixed in release 1.3. The next build merges a group of fewer than
-       six registers into its nearest sibling where the sibling stays within
-       20 registers and the slew limit, and weighs the power of each split.
+     - Fixed in release 1.5: a group of fewer than six registers joins its
+       nearest sibling where the two hold at most 20 registers within 45 um;
+       a copy over the slew limit takes ``ICGx8DC``. 537 gates and copies
+       against 706, and 4.50 mW of clock power against 5.01 mW.
      - sign-off ``power`` and the standard cells' power goal,
        ``scripts/power_breakdown.py``
    * - 19

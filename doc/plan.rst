@@ -457,10 +457,13 @@ arrival at every corner. The ``ring_clk`` tree is local to the west edge.
 Before the tree is built, every clock gate of the RTL is split by placement.
 The registers behind a gate are cut at the median across their wider side
 until each group holds at most 20 registers and spans at most 30 um (half
-perimeter). Each group gets a copy of the gate, an ``ICGx4`` with the same
+perimeter). A group of fewer than six registers then joins the sibling group
+nearest to its centre, smallest first, where the two together hold at most 20
+registers within 45 um, since each copy is a clock pin that the tree feeding
+the gates drives every cycle. Each group gets a copy of the gate, an ``ICGx4`` with the same
 clock, enable and test enable, placed at the group's center, and the copy
-drives its registers directly. The 177 gates of the RTL become 706 on the
-placement of release 1.4.
+drives its registers directly. The 177 gates of the RTL become 537 on the
+placement of release 1.5.
 Copies of a gate are equivalent by construction, so the netlist still matches
 the RTL register by register. The tree builder is then given the two clock
 nets alone (``-clk_nets``), so it builds the ungated register tree and a tree
@@ -615,7 +618,13 @@ The ``trim`` stage then works on the final routing without touching it. A
 cell's LVT, RVT and SLVT flavours share their footprint and pin shapes, so a
 swap between them needs no new wire. At FF the stage takes paths under 15 ps of
 hold and moves one cell of each a flavour slower, where the cell has 40 ps of
-setup at SS to give. At SS it then takes paths under 31 ps of setup and moves
+setup at SS to give. For power it then moves every logic cell a flavour slower
+whose own slack and every net's slack at SS were 60 ps or more in both modes
+at the ECO stage's extraction, in batches of 250 down the whole list. A slower
+cell's output slew still reaches critical paths that share its loads, so the
+swaps together may lower the worst setup by up to 10 ps, which the setup
+rounds take back; a batch past that is undone and tried again as two halves,
+down to batches of 8, which are dropped. At SS it then takes paths under 31 ps of setup and moves
 their two slowest logic cells a flavour faster, where the cell has 20 ps of
 hold at FF. Last, the driver of every SE pin whose slew at SS passes 290 ps
 moves a flavour faster, because a ``scan_en`` leaf that the hold half adds is

@@ -348,6 +348,18 @@ cover the 0.038 mW rise of the unit's sequential power and about
 0.04 mW of the 0.066 mW. The rest, in the unit's combinational cells, was not
 traced. Release 1.3's figure for the unit is not in this record.
 
+Result of release 1.5
+---------------------
+
+Sign-off of the fresh-clone build of ``929a61b`` gives 17.49 mW of standard
+cells (4.50 mW clock, 8.71 mW combinational, 4.27 mW sequential) and 46.46 mW
+in all, against 18.04 mW and 47.01 mW for release 1.4. The clock gate split
+merges groups of fewer than six registers, which leaves 537 gates and copies
+against 706, and the clock power drops by 0.50 mW. The trim stage's power
+swaps, which made none in release 1.4, made 3,872 of 3,880; on release 1.4's
+ECO database alone they took 0.07 mW off (18.04 to 17.97 mW). The goal of
+16.5 mW stays open (runs/release_1.5.rst).
+
 Release 1.1
 -----------
 

@@ -117,8 +117,10 @@ def read_instances(path):
     header = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
     for where, (name, cell, *values) in table_lines(path, header, 6):
         internal, switching, leakage, total = (number(text, where) for text in values)
-        if min(internal, switching, leakage, total) < 0:
-            raise Failure(f"{where}: negative power")
+        # the kit's internal power tables hold negative entries (AND3x1 among them), so a cell's
+        # internal power may read slightly below zero; switching power and leakage may not
+        if min(switching, leakage) < 0:
+            raise Failure(f"{where}: negative switching power or leakage")
         if not close(internal + switching + leakage, total, 1e-6):
             raise Failure(f"{where}: internal, switching and leakage do not add up to the total")
         if name in instances:

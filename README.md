@@ -20,42 +20,30 @@ the verification plan and the k-induction proofs are in
 
 ## Status
 
-**Release 1.4: commit `83c4117`, layout of `7959533`. SIGNOFF OPEN, not signed off.** The
-frame timing counts the accepted pairs of each line and can start the replay
-in the cycle of `pix_in_eof`, so frames that break a timing rule keep the
-output timing that the interface specification gives them. The clone stage
-leaves every synchronizer stage whole, and the ECO stage moves a register that
-the clock tree hung on a trunk net to a leaf. The layout is built again from
-`rtl/` on the outline, pins, SRAM placement and power grid of releases 1.2 and
-1.3, and the abstract `itm.lef` is byte-identical to theirs. Every check of the
-sign-off passes in both modes at SS, TT and FF, `rtl`, `equiv`, `clocks`,
-`electrical`, `drc` and `lvs` among them. Setup keeps its +30 ps margin at SS
-(+31.1 ps), hold is +10.2 ps at FF in both modes, the clock skew is 50.3 ps
-against its 60 ps goal, and port-register skew, clock-pin slew, stage spread
-and static IR drop stay within their limits. Three items are open and stand in
-`signoff/pending` with their figures and causes: the standard cells' power
-(18.04 mW against 16.5 mW), the power on the workload (47.01 mW against
-46.91 mW) and the layer target, since the power grid has straps on M5, M6 and
-M7.
-
-One `make signoff NUM_THREADS=8` in a fresh clone of `83c4117` exited 0 in
-15,504 s. Its sign-off gave SIGNOFF OPEN with 27 checks passed, `goals` open
-on the two power rows and `lock` not applicable outside this workspace, and
-the own checks, the records, the hand-off and 21 of 21 negative runs passed.
-Its routed, ECO and final DEF and its final netlist are byte-identical to those
-of the workspace build of `7959533`, its GDS differs only in the date stamps,
-and 98 of sign-off's 99 figures are equal, the one left being a simulation's
-run time. `signoff run signoff/itm.toml --release` on that clone failed on the
-two power goals alone (27 passed) in 1,801 s, since a release takes no open
-row. The figures below come from that sign-off run. `runs/signoff.csv` was
-renewed by `signoff run --record` on the same layout in the workspace. CI
-(`.ci/run`) on `83c4117` gave 6 passed and 0 failed in 2,639 s, beside that
-build, with the latency proof's base case in 359 s, and on `a66e4ce`, whose
-changes are records alone, 6 passed and 0 failed in 2,295 s (base case
-204 s). The proof's limit was
-300 s until `83c4117` and is now 900 s, which still catches a hung solver;
-its depth and assertions are unchanged (runs/release_1.4.rst). The RTL is frozen at
-`888c5c0`.
+**Release 1.5: layout of commit `929a61b`, records up to the commit that adds runs/release_1.5.rst. SIGNOFF OPEN, not signed off.**
+The clock gate split merges a group of fewer than six registers into its
+nearest sibling (at most 20 registers within 45 um), so the 177 gates of the
+RTL become 537 gates and copies instead of 706, and the trim stage's power
+swaps go down their whole candidate list. One `make signoff NUM_THREADS=8` in
+a fresh clone of `929a61b` built every stage from an empty `build/` in
+14,729 s. Its sign-off gave 46.46 mW on the workload (goal 46.91 mW, met
+again) and 17.49 mW of standard cells (release 1.4: 18.04 mW, release 1.3:
+17.63 mW), setup +31.0 ps at SS (`shift` +98.9 ps), hold +9.9 ps at FF in
+both modes, clock skew 49.8 ps (goal 60 ps), mean clock arrival 281.9 ps,
+port-register skew 19.3 ps, clock-pin slew 40.4 ps at TT, static IR drop
+2.67%, 67,513 placed cells and 9,285.5 um2; every other check passed. Its
+verdict was FAIL only because the pending row of `power_mw` no longer covered
+a miss and `runs/signoff.csv` still held release 1.4's figures; that row is
+gone and `signoff run --record` on the same clone renewed the file. The make
+also stopped in `make records`, because `scripts/power_breakdown.py` refused
+a cell whose internal power reads -9e-17 W, which the kit's internal power
+tables allow; the script now refuses only negative switching power or
+leakage. The own checks and 21 of 21 negative runs passed. CI (`.ci/run`) on
+`929a61b`: 6 passed, 0 failed, 2,347 s. Two items stay open in
+`signoff/pending`: the standard cells' power (17.49 mW against 16.5 mW) and
+the layer target (straps on M5, M6 and M7). The RTL is frozen at `888c5c0`.
+The sign-off run and the release run with the renewed pending list and record
+are in runs/release_1.5.rst, with what had finished when this was written.
 
 Release 1.4 (runs/release_1.4.rst):
 
@@ -112,8 +100,8 @@ Goals of release 1.1, as they stand:
 | Mean clock arrival, largest over modes and corners | <= 300 ps | 354.9 ps | 361.8 ps | 361.8 ps | 273.4 ps | 278.6 ps | met |
 | Placed cells | <= 75,000 | 80,390 | 76,964 | 76,965 | 66,986 | 67,861 | met |
 | Cell area | <= 9,900 um2 | 10,501.1 um2 | 10,153.3 um2 | 10,153.4 um2 | 9,263.9 um2 | 9,349.0 um2 | met |
-| Standard cells' power on the workload | <= 16.5 mW | 17.94 mW | 17.94 mW | 17.94 mW | 17.63 mW | 18.04 mW | open |
-| Power on the workload | <= release 1.0 | 46.91 mW | 46.90 mW | 46.90 mW | 46.59 mW | 47.01 mW | open |
+| Standard cells' power on the workload | <= 16.5 mW | 17.94 mW | 17.94 mW | 17.94 mW | 17.63 mW | 18.04 mW (release 1.5: 17.49 mW) | open |
+| Power on the workload | <= release 1.0 | 46.91 mW | 46.90 mW | 46.90 mW | 46.59 mW | 47.01 mW (release 1.5: 46.46 mW) | met |
 | Hold cells (`scripts/hold_buffers.tcl`) | <= 6,000 | 11,324 | 7,814 | 7,814 | 4,404 | 4,452 | met |
 
 Every target of the specification, measured on release 1.4:
@@ -144,19 +132,16 @@ Every target of the specification, measured on release 1.4:
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make handoff`: also TT, `shift` models, the netlist with supplies and the chain list; views check passes | `scripts/views_check.py` |
 | DRC, LVS, equivalence to the RTL and to its synthesis, gate-level simulation | signoff | pass | signoff |
 | Bench, coverage, mutants | signoff bars | pass, 12 runs; lines 99.7%, branches 98.9%, mutants 29/30 and 19/20 | signoff |
-| Power on the workload | | 47.01 mW, leakage 0.86 mW, estimate | signoff power |
+| Power on the workload | | 46.46 mW (release 1.5), leakage 0.84 mW, estimate | signoff power |
 
 Open points:
 
-- 18.04 mW of standard cells against 16.5 mW, after three attempts, and
-  47.01 mW on the workload against release 1.0's 46.91 mW. On the new
-  placement the clock network draws 5.01 mW (4.80 mW in release 1.3), with 706
-  gate copies and 605 clock buffers. The trim stage's power swaps made none:
-  its batches shrink from 4,000 to 250 cells at the head of one candidate list,
-  and it stops at the first batch of 250 that costs more than 10 ps of setup,
-  so the rest of the list is never tried. Gating the fabric pipe's data
+- 17.49 mW of standard cells against 16.5 mW, after four attempts (release
+  1.5, layout of `929a61b`): the clock network draws 4.50 mW, combinational
+  cells 8.71 mW and registers 4.27 mW. Gating the fabric pipe's data
   registers would save about 0.54 mW but needs a change of the RTL
-  (runs/power_recovery.rst).
+  (runs/power_recovery.rst). The power on the workload, 46.46 mW, meets its
+  goal again.
 - Power on M8 and M9 alone is not met. A grid without the M5 to M7 straps needs
   M8 straps off the rows and narrow M9 straps, which was not measured.
 - No synchronizer flop carries `dont_touch`, because OpenROAD then refuses every
