@@ -92,9 +92,15 @@ power``), which the script's change mends. The ``power_mw`` row was removed
 from ``signoff/pending``, and ``signoff run signoff/itm.toml --record`` on the
 same clone renewed ``runs/signoff.csv`` (3,330 s). The release run on the
 same clone before those two changes failed on the same two items of
-``goals`` and on ``record`` (2,370 s). The sign-off and release runs with the
-renewed pending list and record were started on that clone; their results
-are not in this record.
+``goals`` and on ``record`` (2,370 s). With the renewed pending list and record,
+``signoff run signoff/itm.toml -j 7`` on the same clone took 2,265 s:
+
+.. code-block:: text
+
+   SIGNOFF OPEN itm (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``goals`` is open on the standard cells' power alone. The release run started
+beside it had not finished when this was written.
 
 CI (``.ci/run``, fresh clone of ``929a61b``, empty ``HOME``): ``ci: 6 passed,
 0 failed`` in 2,347 s, the latency proof in 323 s.

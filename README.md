@@ -42,8 +42,10 @@ leakage. The own checks and 21 of 21 negative runs passed. CI (`.ci/run`) on
 `929a61b`: 6 passed, 0 failed, 2,347 s. Two items stay open in
 `signoff/pending`: the standard cells' power (17.49 mW against 16.5 mW) and
 the layer target (straps on M5, M6 and M7). The RTL is frozen at `888c5c0`.
-The sign-off run and the release run with the renewed pending list and record
-are in runs/release_1.5.rst, with what had finished when this was written.
+With the renewed pending list and record, sign-off on that clone gives SIGNOFF
+OPEN: 27 passed, `goals` open on the standard cells' power alone, `lock` not
+applicable outside this workspace (runs/release_1.5.rst). The release run on
+those files had not finished when this was written.
 
 Release 1.4 (runs/release_1.4.rst):
 
