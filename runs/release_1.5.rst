@@ -99,8 +99,13 @@ same clone before those two changes failed on the same two items of
 
    SIGNOFF OPEN itm (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``goals`` is open on the standard cells' power alone. The release run started
-beside it had not finished when this was written.
+``goals`` is open on the standard cells' power alone. ``signoff run signoff/itm.toml --release -j 6``
+beside it took 2,572 s and failed on that goal alone, since a release takes no
+open row:
+
+.. code-block:: text
+
+   SIGNOFF FAIL itm (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 CI (``.ci/run``, fresh clone of ``929a61b``, empty ``HOME``): ``ci: 6 passed,
 0 failed`` in 2,347 s, the latency proof in 323 s.

@@ -44,8 +44,8 @@ leakage. The own checks and 21 of 21 negative runs passed. CI (`.ci/run`) on
 the layer target (straps on M5, M6 and M7). The RTL is frozen at `888c5c0`.
 With the renewed pending list and record, sign-off on that clone gives SIGNOFF
 OPEN: 27 passed, `goals` open on the standard cells' power alone, `lock` not
-applicable outside this workspace (runs/release_1.5.rst). The release run on
-those files had not finished when this was written.
+applicable outside this workspace (runs/release_1.5.rst). `signoff run signoff/itm.toml --release` on those files
+fails on that goal alone (27 passed), since a release takes no open row.
 
 Release 1.4 (runs/release_1.4.rst):
 
