@@ -174,8 +174,8 @@ test or run that covers it. Bench runs are named by their plusargs.
        -1.4 ps once the hold half is routed and extracted, so the trim stage
        alone closes setup to the kept 30 ps.
      - low
-     - The specification now says so (Timing closure). Sign-off reads +31.1 ps
-       at SS.
+     - The specification now says so (Timing closure). Sign-off reads +31.0 ps
+       at SS on release 1.5.
      - sign-off ``slack``, the trim stage's log
    * - 20
      - Figures of the specification stated release 1.1's tree: about 740

@@ -9,175 +9,243 @@ buffers. It runs on ``clk`` and ``ring_clk`` in two modes, ``func`` and
 
 ``make handoff`` gathers every view of the final layout in ``build/handoff``,
 after the flow has built the final stage and the views. Figures below come
-from the build of commit ``7959533`` and the sign-off run of that build,
-through ``make handoff`` on that build. The script
+from the fresh-clone build of commit ``929a61b`` (release 1.5) and the sign-off
+run of that build, through ``make handoff`` taken at commit ``c11902c`` on that
+build. The sign-off report ends OPEN, with the standard cells' power on the
+workload (17.491 mW against the 16.5 mW goal) as the one open item. The script
 ``scripts/handoff_figures.py`` writes the same tables to ``figures.rst`` in the
 folder, and they are refreshed from there when the layout changes.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a new layout, built from RTL whose frame timing counts the
-accepted pairs of each line and can start the replayed line in the cycle of
-``pix_in_eof``. The change concerns frames that break a timing rule, and a
-legal frame keeps every port and timing rule of the interface (Tarantella-ITM
-interface, section Pixel stream). The die, the rows, the SRAM placement, the
-power grid and every pin are those of releases 1.2 and 1.3, and the abstract is
-the same file, so the top keeps its connections. The 177 clock gates of the RTL
-are copied at the clock tree stage, one copy for each group of nearby
-registers, and each of the 706 copies drives its registers with no buffer
-below it. Register cloning leaves every synchronizer stage of ``itm_sync`` and
-``itm_reset_sync`` whole, so each of the 18 stages is one flop. In sign-off the
-mean ``clk`` arrival at SS is 278.6 ps (273.4 ps in release 1.3) and the skew
-50.3 ps (53.5 ps), within the 60 ps goal. Setup closes at +31.1 ps at SS
-(+31.1 ps) and hold at +10.2 ps at FF in both modes (+10.1 ps).
+Release 1.5 is a new layout from the RTL, the constraints and the placement of
+release 1.4. Two flow steps changed, the clock gate split and the trim stage's
+power swaps. The die, the rows, the SRAM placement, the power grid and every
+pin are those of release 1.4, and the abstract is the same file, so the top
+keeps its connections. The clock gate split now merges a group of fewer than
+six registers into its nearest sibling, where the two hold at most 20 registers
+within 45 um. The 177 clock gates of the RTL thus become 537 gates and copies
+(706 in release 1.4), and each drives its registers with no buffer below it.
+The clone stage is that of release 1.4, so each of the 18 synchronizer stages
+of ``itm_sync`` and ``itm_reset_sync`` is still one flop. In sign-off the mean
+``clk`` arrival at SS is 281.9 ps (278.6 ps in release 1.4) and the skew
+49.8 ps (50.3 ps), within the 60 ps goal. Setup closes at +31.0 ps at SS
+(+31.1 ps) and hold at +9.9 ps at FF in both modes (+10.2 ps).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Change from release 1.3 (release 1.3 figures in parentheses)
+     - Change from release 1.4 (release 1.4 figures in parentheses)
    * - ``itm.lef``
-     - None. The file is byte for byte that of release 1.3 (sha256
+     - None. The file is byte for byte that of release 1.4 (sha256
        ``0aafa1b7d008``), with the same outline, obstructions, ``VDD`` and
        ``VSS`` straps and all 841 signal pins in place. The west pins span y
        11.00 to 56.51 um and the east pins y 3.52 to 94.91 um.
    * - ``itm.gds``
-     - A new layout, on the die, rows, SRAM placement and power grid of
-       releases 1.2 and 1.3.
+     - A new layout, built from the placement of release 1.4 on the same die,
+       rows, SRAM placement and power grid, with a new clock tree, repair and
+       routing.
    * - ``itm.v``, ``itm_pg.v``
-     - A new netlist of 67,861 placed cells (66,986). The clock gates are 593
-       ``ICGx4_ASAP7_75t_R`` and 113 ``ICGx8DC_ASAP7_75t_R`` (515 and 132).
-       Each SRAM clock pin is driven by a ``BUFx8_ASAP7_75t_L`` of its own on
-       the upper levels of the register tree, ahead of the registers' leaves.
+     - A new netlist of 67,513 placed cells (67,861). The clock gates are 397
+       ``ICGx4_ASAP7_75t_R`` and 140 ``ICGx8DC_ASAP7_75t_R`` (593 and 113),
+       as counted in ``itm.v``. Each SRAM clock pin is driven by a
+       ``BUFx8_ASAP7_75t_L`` of its own on the upper levels of the register
+       tree, ahead of the registers' leaves.
    * - ``itm.spef``
      - The parasitics of the new layout.
    * - ``itm_*.lib``
      - The ``clk`` insertion (``min_clock_tree_path`` to
-       ``max_clock_tree_path``) runs from 193.9 to 323.2 ps at SS (166.5 to
-       323.2) and from 134.1 to 198.7 ps at FF (127.8 to 184.7). The
-       ``ring_clk`` insertion is within 1.9 ps of release 1.3. The port arcs
-       move as in the table below, and the area is 17,600.6 um2 at SS and FF
-       and 17,600.4 um2 at TT (17,515.4).
+       ``max_clock_tree_path``) runs from 196.4 to 330.9 ps at SS (193.9 to
+       323.2), from 157.9 to 241.5 ps at TT (157.6 to 242.8) and from 134.3 to
+       197.9 ps at FF (134.1 to 198.7). The ``ring_clk`` insertion is within
+       0.3 ps of release 1.4. The port arcs move as in the table below, and
+       the area is 17,537.0 um2 at SS and FF and 17,536.8 um2 at TT (17,600.6
+       and 17,600.4).
    * - ``itm_*.sdc``
      - New reference registers for both clocks at every corner, with mean
-       ``clk`` arrivals of 278.6, 207.6 and 167.2 ps at SS, TT and FF (273.4,
-       203.7 and 164.0). The source SDC and the budgets are unchanged, and the
-       files differ from those of release 1.3 only in the header and the
-       reference pins.
+       ``clk`` arrivals of 281.9, 209.6 and 168.6 ps at SS, TT and FF (278.6,
+       207.6 and 167.2) and mean ``ring_clk`` arrivals of 100.9, 71.4 and
+       55.6 ps (100.7, 71.3 and 55.5). The source SDC and the budgets are
+       unchanged, and the files differ from those of release 1.4 only in the
+       layout digest of the header and the reference pins.
    * - ``itm_scan_chains.txt``
-     - A new order. The ``clk`` chains hold 1165 to 1240 flops (1164 to
-       1221), and chain 7 holds 193 flops, 51 of them on the falling edge, as
-       in release 1.3. A load or an unload takes 1240 periods (1221).
+     - A new order of chains 0 to 6, which are stitched again by clock leaf on
+       the new tree. Every chain keeps its length, 1165 to 1240 flops on
+       ``clk``, and chain 7 keeps its order, with 193 flops, 51 of them on the
+       falling edge. A load or an unload takes 1240 periods, as before.
 
-Clock-to-output of the ``clk`` ports comes at most 10.9 ps later at SS and
-4.0 ps later at FF, and at most 1.9 ps earlier. The hold of ``pix_in_*`` rises
-by 25.5 ps at SS and 16.0 ps at FF, and that of ``fab_in_*`` by 6.8 and
-2.8 ps. The setup of ``fab_in_*`` falls by 12.9 ps at SS and rises by 4.4 ps
-at FF, and that of ``pix_in_*`` stays negative at TT and FF. The hold of
-``scan_in[6:0]`` falls by 11.7 ps at SS to -1.5 ps, and its setup by 5.0 ps.
-The worst figures of the function models, in ps:
+Against release 1.4, clock-to-output of the ``clk`` ports comes 6.6 to 29.7 ps
+later at SS and 2.8 to 10.4 ps later at FF, most on ``fab_out_*`` and
+``scan_out[6:0]``. The setup of ``pix_in_*`` rises by 43.0 ps at SS and 11.5 ps
+at FF and is now negative at FF only. The setup of ``fab_in_*`` falls by 5.9 ps
+at SS and 3.6 ps at FF and is now negative at TT (-0.9 ps), and its hold falls
+by 11.2 ps at SS. The hold of ``scan_in[6:0]`` falls by 6.7 ps at SS to
+-8.2 ps and by 10.4 ps at FF. The other ``clk`` arcs move by 11.6 ps or less,
+``rst_n`` the most.
+
+On ``ring_clk`` the latest ``ring_out_*`` arc comes 58.5 ps earlier at SS and
+29.4 ps earlier at FF, and the ``scan_out[7]`` arcs 27.8 to 74.9 ps earlier.
+The setup of ``scan_in[7]`` falls by 36.7 ps at SS and 18.4 ps at FF, and its
+hold rises by 46.1 and 19.6 ps. The setup of ``ring_in_*``, ``ring_rst_n`` and
+``rst_n`` to ``ring_clk`` rises by 3.0 to 13.8 ps, and the other ``ring_clk``
+arcs move by 4.3 ps or less. The shift models equal the function models in
+every figure of this table. The worst figures of the function models, in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Check
-     - SS, 1.3
      - SS, 1.4
-     - FF, 1.3
+     - SS, 1.5
      - FF, 1.4
+     - FF, 1.5
    * - ``pix_in_*``
      - setup
-     - 25.5
      - 22.8
-     - -17.4
+     - 65.8
      - -13.7
+     - -2.2
    * - ``pix_in_*``
      - hold
-     - 156.3
      - 181.8
-     - 104.1
+     - 183.4
      - 120.1
+     - 126.1
    * - ``pix_out_*``
      - clock-to-output max
-     - 433.8
      - 444.7
-     - 248.4
+     - 451.3
      - 252.0
+     - 254.8
    * - ``pix_out_*``
      - clock-to-output min
-     - 380.4
      - 385.0
-     - 221.4
+     - 397.5
      - 223.6
+     - 230.1
    * - ``fab_in_*``
      - setup
-     - 21.1
      - 8.2
-     - 4.7
+     - 2.3
      - 9.1
+     - 5.5
    * - ``fab_in_*``
      - hold
-     - 176.1
      - 182.9
-     - 115.0
+     - 171.7
      - 117.8
+     - 119.3
    * - ``fab_out_*``
      - clock-to-output max
-     - 478.1
      - 481.7
-     - 265.2
+     - 511.4
      - 269.2
+     - 279.6
    * - ``fab_out_*``
      - clock-to-output min
-     - 399.2
      - 397.3
-     - 231.4
+     - 414.0
      - 231.3
+     - 237.6
    * - ``rst_n`` to ``clk``
      - setup
-     - -183.2
      - -195.5
-     - -120.3
+     - -183.9
      - -128.4
+     - -124.4
    * - ``scan_in[6:0]``
      - setup
-     - 226.5
      - 221.5
-     - 63.3
+     - 216.2
      - 65.5
+     - 60.3
    * - ``scan_in[6:0]``
      - hold
-     - 10.2
      - -1.5
-     - 44.1
+     - -8.2
      - 42.2
+     - 31.8
    * - ``scan_out[6:0]``
      - clock-to-output max
-     - 463.1
      - 470.3
-     - 275.6
+     - 499.2
      - 276.7
+     - 285.6
    * - ``scan_out[6:0]``
      - clock-to-output min
-     - 379.4
      - 383.6
-     - 229.1
+     - 396.9
      - 231.4
+     - 237.1
+   * - ``ring_in_*``
+     - setup
+     - -12.4
+     - -2.3
+     - -7.7
+     - -4.3
+   * - ``ring_in_*``
+     - hold
+     - 86.1
+     - 81.8
+     - 49.7
+     - 48.5
+   * - ``ring_out_*``
+     - clock-to-output max
+     - 1081.8
+     - 1023.3
+     - 511.4
+     - 482.0
+   * - ``ring_out_*``
+     - clock-to-output min
+     - 803.1
+     - 806.0
+     - 387.4
+     - 388.0
+   * - ``ring_rst_n``
+     - setup
+     - -4.1
+     - 9.7
+     - -10.0
+     - -4.1
+   * - ``rst_n`` to ``ring_clk``
+     - setup
+     - 1.7
+     - 12.2
+     - -5.9
+     - -2.9
+   * - ``scan_in[7]``
+     - setup
+     - 497.5
+     - 460.8
+     - 218.1
+     - 199.7
+   * - ``scan_in[7]``
+     - hold
+     - -346.0
+     - -299.9
+     - -154.9
+     - -135.3
+   * - ``scan_out[7]``
+     - clock-to-output max
+     - 886.2
+     - 811.3
+     - 432.5
+     - 404.7
+   * - ``scan_out[7]``
+     - clock-to-output min
+     - 859.1
+     - 801.8
+     - 429.2
+     - 395.0
 
-The ``ring_clk`` arcs move by 7 ps or less, with three exceptions. The latest
-``ring_out_*`` arc comes 64.7 ps later at SS (1081.8 ps against 1017.1 ps) and
-27.1 ps later at FF. The ``scan_in[7]`` setup rises by 8.7 to 14.7 ps and its
-hold falls by 11.2 to 22.3 ps. The ``scan_out[7]`` arcs come 36 to 98 ps later
-(886.2 ps against 788.1 ps for the latest at SS). The shift models equal the
-function models in every figure of these tables.
-
-The static drop estimate is 2.64% (18.5 mV) on ``VDD`` and 2.85% (19.9 mV) on
-``VSS`` (2.85% on both), within the block's 3% limit. The worst ``VSS`` point
-is the clock buffer of the SRAM of pixel line 0, at (70.47, 91.53), and the
-worst ``VDD`` point a hold buffer at (70.551, 108), both in the channel between
-the SRAMs of pixel lines 0 and 1.
+The static drop estimate is 2.67% (18.7 mV) on ``VDD`` and 2.62% (18.4 mV) on
+``VSS`` (2.64% and 2.85%), within the block's 3% limit. Both worst points lie
+at the clock buffer of the SRAM of pixel line 0, on the two rails of its row,
+at (70.47, 92.34) for ``VDD`` and (70.47, 92.61) for ``VSS``, in the channel
+between the SRAMs of pixel lines 0 and 1.
 
 Hand-off folder
 ---------------
@@ -251,9 +319,7 @@ gate, and with it the arcs of five scan inputs and three scan outputs. The
 views stage therefore reads its own copies of the sequential libraries, with
 the condition of that arc removed. The function models are the same either
 way. In the run above the shift models came out equal to the function models,
-but for differences under 0.002 ps in the insertion delay of ``clk`` and under
-0.05 ps in the falling hold constraints of ``ring_in_data[17]`` and
-``ring_in_data[28]`` at FF.
+but for differences under 0.001 ps in the insertion delay of ``clk``.
 
 What the models hold and what they leave out:
 
@@ -303,20 +369,20 @@ the run above each pin is the one that sign-off chose at the same corner.
      - ``ring_clk`` register clock pin
      - Mean arrival (ps)
    * - SS
-     - ``u_table_bank.gain[246]_reg/CLK``
-     - 278.6
-     - ``u_compute_reset_sync.stage2_reg/CLK``
-     - 100.7
+     - ``u_table_bank.gain[215]_reg/CLK``
+     - 281.9
+     - ``u_ring_node.capture_data[14]_reg/CLK``
+     - 100.9
    * - TT
-     - ``u_shadow_bank.g_curve[3].base_word[13]_reg/CLK``
-     - 207.6
-     - ``u_ring_node.ring_out_data[27]_reg/CLK``
-     - 71.3
+     - ``u_table_bank.chroma[523]_reg/CLK``
+     - 209.6
+     - ``u_ring_node.ring_out_data[7]_reg/CLK``
+     - 71.4
    * - FF
-     - ``u_shadow_bank.g_curve[8].slope_word[8]_reg/CLK``
-     - 167.2
-     - ``u_ring_node.capture_data[24]_reg/CLK``
-     - 55.5
+     - ``u_luma_linebuf.hold_word[97]_reg/CLK``
+     - 168.6
+     - ``u_ring_node.ring_out_data[21]_reg/CLK``
+     - 55.6
 
 Both modes chose the same registers. ``scripts/views_check.py`` reads each
 handed-off file in plain ``sta`` with ``/opt/signoff`` refused, and requires
@@ -389,40 +455,40 @@ clock port.
      - ``ring_clk`` max (ps)
    * - func
      - SS
-     - 193.9
-     - 323.2
-     - 65.6
-     - 83.0
+     - 196.4
+     - 330.9
+     - 65.4
+     - 83.2
    * - func
      - TT
-     - 157.6
-     - 242.8
+     - 157.9
+     - 241.5
      - 48.9
-     - 60.9
+     - 61.1
    * - func
      - FF
-     - 134.1
-     - 198.7
+     - 134.3
+     - 197.9
      - 39.7
-     - 49.1
+     - 49.4
    * - shift
      - SS
-     - 193.9
-     - 323.2
-     - 65.6
-     - 83.0
+     - 196.4
+     - 330.9
+     - 65.4
+     - 83.2
    * - shift
      - TT
-     - 157.6
-     - 242.8
+     - 157.9
+     - 241.5
      - 48.9
-     - 60.9
+     - 61.1
    * - shift
      - FF
-     - 134.1
-     - 198.7
+     - 134.3
+     - 197.9
      - 39.7
-     - 49.1
+     - 49.4
 
 Both resets are asynchronous, active low, and synchronized by the block in
 three stages. Both clocks must run during either reset. The minimum low times
@@ -494,141 +560,141 @@ same figures in the run above.
    * - ``pix_in_*``
      - ``clk`` rise
      - setup
-     - 22.8
-     - -1.7
-     - -13.7
+     - 65.8
+     - 20.4
+     - -2.2
    * - ``pix_in_*``
      - ``clk`` rise
      - hold
-     - 181.8
-     - 140.4
-     - 120.1
+     - 183.4
+     - 145.2
+     - 126.1
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 444.7
-     - 321.5
-     - 252.0
+     - 451.3
+     - 325.4
+     - 254.8
    * - ``pix_out_*``
      - ``clk`` rise
      - clock-to-output min
-     - 385.0
-     - 282.8
-     - 223.6
+     - 397.5
+     - 291.6
+     - 230.1
    * - ``fab_in_*``
      - ``clk`` rise
      - setup
-     - 8.2
-     - 4.4
-     - 9.1
+     - 2.3
+     - -0.9
+     - 5.5
    * - ``fab_in_*``
      - ``clk`` rise
      - hold
-     - 182.9
-     - 137.3
-     - 117.8
+     - 171.7
+     - 137.4
+     - 119.3
    * - ``fab_out_*``
      - ``clk`` rise
      - clock-to-output max
-     - 481.7
-     - 345.6
-     - 269.2
-   * - ``fab_out_*``
-     - ``clk`` rise
-     - clock-to-output min
-     - 397.3
-     - 292.0
-     - 231.3
-   * - ``ring_in_*``
-     - ``ring_clk`` fall
-     - setup
-     - -12.4
-     - -7.1
-     - -7.7
-   * - ``ring_in_*``
-     - ``ring_clk`` fall
-     - hold
-     - 86.1
-     - 62.3
-     - 49.7
-   * - ``ring_out_*``
-     - ``ring_clk`` rise
-     - clock-to-output max
-     - 1081.8
-     - 714.1
      - 511.4
+     - 363.1
+     - 279.6
+   * - ``fab_out_*``
+     - ``clk`` rise
+     - clock-to-output min
+     - 414.0
+     - 301.7
+     - 237.6
+   * - ``ring_in_*``
+     - ``ring_clk`` fall
+     - setup
+     - -2.3
+     - -1.6
+     - -4.3
+   * - ``ring_in_*``
+     - ``ring_clk`` fall
+     - hold
+     - 81.8
+     - 60.1
+     - 48.5
+   * - ``ring_out_*``
+     - ``ring_clk`` rise
+     - clock-to-output max
+     - 1023.3
+     - 674.4
+     - 482.0
    * - ``ring_out_*``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 803.1
-     - 535.3
-     - 387.4
+     - 806.0
+     - 536.7
+     - 388.0
    * - ``rst_n``
      - ``clk`` rise
      - setup
-     - -195.5
-     - -154.1
-     - -128.4
+     - -183.9
+     - -147.4
+     - -124.4
    * - ``rst_n``
      - ``ring_clk`` rise
      - setup
-     - 1.7
-     - -4.0
-     - -5.9
+     - 12.2
+     - 1.6
+     - -2.9
    * - ``ring_rst_n``
      - ``ring_clk`` rise
      - setup
+     - 9.7
+     - -0.2
      - -4.1
-     - -9.0
-     - -10.0
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - setup
-     - 221.5
-     - 117.5
-     - 65.5
+     - 216.2
+     - 111.1
+     - 60.3
    * - ``scan_in[6:0]``
      - ``clk`` rise
      - hold
-     - -1.5
-     - 28.0
-     - 42.2
+     - -8.2
+     - 19.8
+     - 31.8
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - setup
-     - 497.5
-     - 317.9
-     - 218.1
+     - 460.8
+     - 292.8
+     - 199.7
    * - ``scan_in[7]``
      - ``ring_clk`` fall
      - hold
-     - -346.0
-     - -224.0
-     - -154.9
+     - -299.9
+     - -194.8
+     - -135.3
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output max
-     - 470.3
-     - 343.0
-     - 276.7
+     - 499.2
+     - 356.6
+     - 285.6
    * - ``scan_out[6:0]``
      - ``clk`` rise
      - clock-to-output min
-     - 383.6
-     - 286.7
-     - 231.4
+     - 396.9
+     - 295.1
+     - 237.1
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output max
-     - 886.2
-     - 590.7
-     - 432.5
+     - 811.3
+     - 548.8
+     - 404.7
    * - ``scan_out[7]``
      - ``ring_clk`` rise
      - clock-to-output min
-     - 859.1
-     - 586.7
-     - 429.2
+     - 801.8
+     - 542.7
+     - 395.0
 
 Scan
 ----
@@ -694,10 +760,10 @@ A shift runs as follows:
 #. The longest chain sets the length of a load or an unload, 1240 periods
    (12.40 us).
 
-``scripts/scan_flush.py`` simulates this on the final netlist. On the final
-netlist of the build of commit ``7959533``, with the chain list of its clock
-tree stage, every chain returned the bit true (not inverted) after its length,
-with both resets held high, in 2546 shifts.
+``scripts/scan_flush.py`` simulates this on the final netlist. In the own
+checks of the fresh-clone build of commit ``929a61b`` (release 1.5), with
+the chain list of its clock tree stage, every chain returned the bit true (not
+inverted) after its length, with both resets held high, in 2546 shifts.
 
 Supply
 ------
@@ -800,15 +866,15 @@ sessions (SRAM paths).
    * - SRAMs (six)
      - 28.97
    * - clock tree
-     - 5.01
+     - 4.50
    * - registers
      - 4.27
    * - logic
-     - 8.76
+     - 8.71
    * - total
-     - 47.01
+     - 46.46
    * - leakage, within the total
-     - 0.86
+     - 0.84
 
 .. list-table::
    :header-rows: 1
@@ -818,13 +884,13 @@ sessions (SRAM paths).
      - Static drop (mV)
      - Worst at (um)
    * - ``VDD``
-     - 2.64
-     - 18.5
-     - (70.551, 108)
+     - 2.67
+     - 18.7
+     - (70.47, 92.34)
    * - ``VSS``
-     - 2.85
-     - 19.9
-     - (70.47, 91.53)
+     - 2.62
+     - 18.4
+     - (70.47, 92.61)
 
 The worst slack of the paths that start or end at an SRAM pin:
 
@@ -837,28 +903,28 @@ The worst slack of the paths that start or end at an SRAM pin:
      - Hold (ps)
    * - func
      - SS
-     - 258.9
-     - 57.3
+     - 279.1
+     - 47.9
    * - func
      - TT
-     - 518.0
-     - 45.4
+     - 534.0
+     - 44.5
    * - func
      - FF
-     - 662.0
-     - 15.6
+     - 659.7
+     - 15.8
    * - shift
      - SS
-     - 8988.9
-     - 57.3
+     - 9009.1
+     - 47.9
    * - shift
      - TT
-     - 9248.0
-     - 45.4
+     - 9264.0
+     - 44.5
    * - shift
      - FF
-     - 9392.0
-     - 15.6
+     - 9389.7
+     - 15.8
 
 The hold margin at FF is the smallest, as the SRAM keeps its typical timing
 while the cells around it speed up.

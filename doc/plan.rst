@@ -340,27 +340,27 @@ about 50,000, which counted the mapped logic and flops but not what scan,
 the clock tree and hold repair add. Synthesis maps about 60,000 cells (59,776
 on the frozen RTL). Each flop that gains a scan multiplexer becomes ``SDFHx1``,
 whose only output is ``QN``, so an inverter restores the polarity where a
-load needs it. The clock tree with its 706 gate copies, and the buffers of
-repair, follow. Hold cells are the largest addition, mostly on functional
-paths and on the ``ring_clk`` chain. Two lanes are kept,
+load needs it. The clock tree with its 537 gates and gate copies, and the
+buffers of repair, follow. Hold cells are the largest addition, mostly on
+functional paths and on the ``ring_clk`` chain. Two lanes are kept,
 because one lane would give 1 Gpixel/s, under the 1.19 Gpixel/s of 4K120 with
 blanking. Releases 1.0 to 1.2 placed 77,000 to 80,000 cells, with about 9,000
 buffers kept from the timing-driven passes of global placement. The final
-database of the build of commit ``7959533`` (release 1.4) holds these placed
+database of the build of commit ``929a61b`` (release 1.5) holds these placed
 cells (``make cell-kinds``, ``scripts/cell_kinds.tcl``):
 
 ================================  =======  =======  =========
 Kind                              Cells    Share    Area um2
 ================================  =======  =======  =========
-flops                               8,352    12.3%    3,050.3
-register clones                       123     0.2%       46.6
-inverters behind QN-only flops      4,129     6.1%      185.9
-clock buffers and gates             1,311     1.9%      352.4
-hold cells                          4,452     6.6%      453.7
-port and ``scan_en`` buffers        1,472     2.2%      162.6
-placement and repair buffers          771     1.1%      134.0
-logic                              47,251    69.6%    4,963.6
-total                              67,861   100.0%    9,349.0
+flops                               8,352    12.4%    3,050.4
+register clones                       123     0.2%       46.7
+inverters behind QN-only flops      4,129     6.1%      185.8
+clock buffers and gates             1,053     1.6%      300.4
+hold cells                          4,357     6.5%      441.0
+port and ``scan_en`` buffers        1,473     2.2%      163.1
+placement and repair buffers          771     1.1%      134.4
+logic                              47,255    70.0%    4,963.6
+total                              67,513   100.0%    9,285.5
 ================================  =======  =======  =========
 
 Taps (4,214), fill and decap cells and the six SRAMs are not counted. The
@@ -492,9 +492,9 @@ An early pin takes some of that, at the cost of setup that the address and data
 paths have to spare (800 ps or more into the SRAM), and it gives the same time
 to the read paths, which start 218 ps after the SRAM's clock. Each feeder takes
 a whole tap of the register tree, and the pins sit at the far corners of the
-SRAMs, so on the build of commit ``7959533`` the pins arrive 34 to 73 ps before
-the ungated trunk's mean at SS (55 ps on average), but between 31 ps before and
-28 ps after it at FF, where hold is timed. The pin of pixel line 3 is the
+SRAMs, so on the build of commit ``929a61b`` the pins arrive 35 to 71 ps before
+the ungated trunk's mean at SS (54 ps on average), but between 32 ps before and
+27 ps after it at FF, where hold is timed. The pin of pixel line 3 is the
 earliest at SS and that of pixel line 1 at FF, and the pins of both luma lines
 come after the trunk at FF. The hold repair then covers the rest. These figures
 rest on the typical-only SRAM model.

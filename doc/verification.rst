@@ -98,8 +98,8 @@ was not run again.
    * - gate level
      - all 12 runs pass on the synthesized and the routed netlists from three
        random starts and all ones (whole sign-off run on the build of
-       ``7959533``, release 1.4, 24 of 24 items), with the clock gates split
-       into 706 copies
+       ``929a61b``, release 1.5, 24 of 24 items), with the clock gates split
+       into 537 gates and copies
 
 Surviving mutants
 -----------------
@@ -157,10 +157,10 @@ Project checks
 
 The project's own scripts cover what sign-off does not measure. Each was seen
 to fail once on a broken copy of the build (``make own-negative``, 21 of 21 on
-the build of commit ``7959533``, release 1.4). On that build ``make
+the build of commit ``929a61b``, release 1.5). On that build ``make
 own-checks``, ``make records``, ``make clock-reports`` and ``make handoff``
 passed, as did the clone stage's own report. The floorplan and scan check and
-``make prove`` ran in CI on ``83c4117``, which places the same stage inputs. The clock tree report's bad input was
+``make prove`` ran in CI on ``929a61b``. The clock tree report's bad input was
 seen to fail again on release 1.1's build, after its estimate mode had first
 let it pass. The power breakdown is new in release 1.3 and fails on
 a power table cut in half. The pin list check is new with the build of
@@ -173,7 +173,7 @@ of ``u_reset_sync`` under another name.
 
    * - Check
      - Bad input that made it fail
-     - Result on the build of release 1.4
+     - Result on the build of release 1.5
    * - scan flush
      - one SI pin of chain 3 tied to 0
      - 8 chains, 8,475 flops, every pattern returned
@@ -182,10 +182,10 @@ of ``u_reset_sync`` under another name.
      - 7 control outputs known after each reset
    * - stage report
      - four delay cells ahead of a stage05 register
-     - spread 152.9 ps against 250 ps
+     - spread 145.5 ps against 250 ps
    * - SLVT share
      - two of three cells renamed to SLVT
-     - 9.2% against 35%
+     - 6.6% against 35%
    * - clone report, clone stage
      - a clone paired with the wrong register
      - 123 clones pass
@@ -197,10 +197,10 @@ of ``u_reset_sync`` under another name.
      - 123 clones of 108 registers timed
    * - floorplan and scan check
      - a ``ring_clk`` flop moved into chain 0
-     - pass (CI on ``83c4117``)
+     - pass (CI on ``929a61b``)
    * - pin list of the floorplan check
      - one pin of the list moved 0.096 um north
-     - 841 signal pins where the list places them (CI on ``83c4117``)
+     - 841 signal pins where the list places them (CI on ``929a61b``)
    * - timing views and LEF abstract
      - the SS view given as the FF view
      - 841 ports, 856 arcs a mode ordered FF < TT < SS
@@ -212,7 +212,7 @@ of ``u_reset_sync`` under another name.
      - figure tables of the hand-off folder
    * - untouched routing of the ECO stage
      - one untouched net in fifty moved by one unit
-     - 97 of 68,205 untouched nets changed (0.14%, limit 0.5%)
+     - 54 of 67,720 untouched nets changed (0.08%, limit 0.5%)
    * - flow path reports
      - a SPEF without half the nets
      - every loaded net annotated
@@ -224,20 +224,20 @@ of ``u_reset_sync`` under another name.
      - ten paths paired
    * - clock tree by branch
      - a SPEF without the ungated trunk's leaves
-     - 8,282 registers, 706 gates, skew 52.8 ps at SS
+     - 8,282 registers, 537 gates, skew 55.2 ps at SS
    * - hold cells by cause
      - a scan flop's SI fed by a logic gate
-     - 4,452 hold cells classified
+     - 4,357 hold cells classified
    * - placed cells by kind
      - an extra buffer named ``stray_buffer``
-     - 67,861 cells, equal to the flow's count
+     - 67,513 cells, equal to the flow's count
    * - power by unit and kind
      - sign-off's table of power by instance cut in half
-     - 67,861 cells, 18.039 mW as sign-off reports
+     - 67,513 cells, 17.491 mW as sign-off reports
    * - k-induction proofs
      - six mutated copies of the RTL
-     - both proofs and their covers pass (CI on ``83c4117``, the latency
-       proof's base case in 359 s beside a build)
+     - both proofs and their covers pass (CI on ``929a61b``, the latency
+       proof's base case in 323 s beside a build)
 
 The negative runs depend on names in the current build (chain 3, stage05,
 chain 7, ``pix_out_valid``). If those change, the runner stops with a miss

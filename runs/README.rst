@@ -483,6 +483,16 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 67,861
      - 9,349
      - ``release_1.4.rst``
+   * - Clock gate groups under six registers merged, trim power swaps down the whole list: one ``make signoff`` in a fresh clone of ``929a61b``
+     - final, sign-off
+     - +31.0
+     - 0
+     - +9.9 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 67,513
+     - 9,285
+     - ``release_1.5.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``
@@ -530,3 +540,7 @@ and the mutant scores are unchanged (99.7% of lines, 98.9% of branches, 29 of
 30 and 19 of 20), and five hand-made mutants of the changed logic are caught.
 The RTL is frozen again at ``888c5c0``.
 
+Release 1.5 keeps that RTL and changes the flow from the clock tree on (the
+clock gate split and the trim stage's power swaps). Its whole sign-off run is
+that of the fresh-clone build of ``929a61b`` (``release_1.5.rst``), on which
+the bench, coverage and mutant figures are unchanged.

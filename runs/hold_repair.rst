@@ -7,16 +7,19 @@ stitches the ``clk`` chains again by clock leaf once the tree is built, and
 repairs hold at the clock tree and route stages in sessions that load FF alone,
 with setup repaired before them in sessions that load SS alone. The figures
 below come from the stage logs of the build of release 1.1 and of the trials
-named, all on the clone database of release 1.0.
+named, all on the clone database of release 1.0, except those of the last
+section, which come from the builds of releases 1.3 to 1.5.
 
 Scan links by clock leaf
 ------------------------
 
 The clock tree stage restitches the seven ``clk`` chains right after the
-balance of the tree, as tried in runs/clock_tree.rst: 6,208 links changed and
-2 cells were left without loads and removed. The scan flush passes on the final
-netlist with the new chain list, which the hand-off folder carries as
-``itm_scan_chains.txt``.
+balance of the tree, as tried in runs/clock_tree.rst. On the build of release
+1.1, 6,208 links changed and 2 cells were left without loads and removed. On
+the fresh-clone build of commit ``929a61b`` (release 1.5) the stage log gives
+5,524 links and 5 cells. The scan flush passes on the final netlist with the
+new chain list, which the hand-off folder carries as ``itm_scan_chains.txt``
+(8 chains, 8,475 flops and 2,546 shifts on release 1.5).
 
 Hold at the clock tree stage
 ----------------------------
@@ -54,10 +57,11 @@ modes again at FF on extracted parasitics.
      - 14
      - -12.7
 
-The -12.7 ps that stays lies on nets under the setup guard. On the estimates of
-the clock tree and route stages most nets are under it (31,238 at the clock
-tree stage and 32,326 at global route), so the route stage's hold session adds
-few cells and the worst hold at FF stays at -19.2 ps into detailed routing.
+The -12.7 ps that stayed lay on nets under the setup guard. On the estimates
+of the clock tree and route stages of release 1.1 most nets were under it
+(31,238 at the clock tree stage and 32,326 at global route), so the route
+stage's hold session added few cells and the worst hold at FF stayed at
+-19.2 ps into detailed routing.
 
 Hold at the ECO stage
 ---------------------
@@ -116,12 +120,11 @@ Hold cells by stage
      - 11,324
      - 7,814
 
-The 6,000 of the release 1.1 goal is not reached. The ``ring_clk`` chain keeps
-its 8 cells a link for the 300 ps hold uncertainty of that clock:
-``HB4xp67_ASAP7_75t_R`` is already the slowest hold cell of the flavours that
-the flow loads, and the kit's SRAM flavour, about 24% slower at FF, would add a
-fourth flavour to every stage's libraries, views and hand-off. The breakdown by
-cause is in runs/clock_tree.rst.
+Release 1.1 did not reach its goal of at most 6,000 hold cells. The ``ring_clk`` chain keeps its 8 cells a link for the 300 ps hold
+uncertainty of that clock: ``HB4xp67_ASAP7_75t_R`` is already the slowest hold
+cell of the flavours that the flow loads, and the kit's SRAM flavour, about
+24% slower at FF, would add a fourth flavour to every stage's libraries, views
+and hand-off. The breakdown by cause is in runs/clock_tree.rst.
 
 Trial: a 5 ps hold margin in the ECO stage
 ------------------------------------------
@@ -177,16 +180,26 @@ standard cells' power, and ``record``, which compared it with release 1.1's
 figures. Its setup at SS is 0.008 ps under the 30.0 ps that release 1.0 and
 1.1 keep, since the trim stage reads 30.1 ps where sign-off reads 29.99 ps. It
 meets the goals on placed cells, cell area and hold cells. The trial is not in
-release 1.1, whose clean build had started from the 15 ps margin. It is the
-first change for the next release, with a trim target a little above 30 ps.
+release 1.1, whose clean build had started from the 15 ps margin. It became
+the first change of release 1.3, with a trim target of 31 ps
+(runs/release_1.3.rst).
 
-Release 1.3
------------
+Releases 1.3 to 1.5
+-------------------
 
-Release 1.3 takes the 5 ps margin into the ECO stage's ``func`` pass, with the
-SI-pin repair at 5 ps there and the ``shift`` passes at 10 ps as in the trial.
-The hold cells of the final database of the build of commit ``d910141``, from
-``scripts/hold_buffers.tcl``:
+Release 1.3 took the 5 ps margin into the ECO stage's ``func`` pass, with the
+SI-pin repair at 5 ps there and the ``shift`` passes at 10 ps as in the trial,
+and releases 1.4 and 1.5 keep these margins. Release 1.5 changes no hold step.
+Its clock tree has 537 gate copies against 706 in release 1.4, on the same
+placement and clone stage (runs/clock_tree.rst). The hold cells of the final
+database of the fresh-clone build of commit ``929a61b`` (release 1.5), from
+``scripts/hold_buffers.tcl`` (``make clock-reports``), against the workspace
+build of commit ``7959533`` (release 1.4), the build of commit ``d910141``
+(release 1.3) and release 1.2:
+
+.. code-block:: text
+
+   HOLD BUFFERS PASS: 4357 hold cells, 95 port, 1941 scan, 2321 functional; 8475 scan links
 
 .. list-table::
    :header-rows: 1
@@ -194,45 +207,178 @@ The hold cells of the final database of the build of commit ``d910141``, from
    * - Stage
      - Release 1.2
      - Release 1.3
+     - Release 1.4
+     - Release 1.5
    * - place (``ring_clk`` chain)
      - 1,513
      - 1,526
+     - 1,522
+     - 1,522
    * - cts
      - 3,297
      - 2,317
+     - 2,323
+     - 2,259
    * - route
      - 309
      - 397
+     - 423
+     - 412
    * - eco
      - 2,695
+     - 164
+     - 184
      - 164
    * - total
      - 7,814
      - 4,404
+     - 4,452
+     - 4,357
 
-By cause, 2,028 cells sit on scan links (4,665 in release 1.2), 2,285 on
-functional paths (3,016) and 91 between ports and their first registers (133).
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Release 1.2
+     - Release 1.3
+     - Release 1.4
+     - Release 1.5
+   * - port
+     - 133
+     - 91
+     - 93
+     - 95
+   * - scan
+     - 4,665
+     - 2,028
+     - 2,012
+     - 1,941
+   * - functional
+     - 3,016
+     - 2,285
+     - 2,347
+     - 2,321
+
+Trim and final add no hold cell and no stage removes one. The split by cause
+and stage together is in runs/clock_tree.rst, Hold cells. The clock tree stage
+has added far fewer cells since release 1.3 (2,317 against 3,297 in release
+1.2), since the split gates leave most registers of a group on one net. On
+release 1.5 it holds 26,503 nets under its 60 ps setup guard and adds 2,259
+cells, 2,214 in ``func`` and 45 in ``shift`` by its log, which leave -34.3 ps
+at FF. The route stage holds 26,744 nets, adds 412 cells and leaves -23.2 ps.
 The ECO stage's log on that build:
 
 .. code-block:: text
 
-   eco hold before: -17.7 ps at FF
-   eco: 10659 nets under 40.0 ps of setup at SS are held
-   eco hold after: -7.9 ps at FF
-   eco: 17 delay cells on scan links, worst hold 5.0 ps
-   eco: 24 delay cells on scan links, worst hold 10.0 ps
+   eco hold before: -14.9 ps at FF
+   eco: 9716 nets under 40.0 ps of setup at SS are held
+   eco hold after: -12.5 ps at FF
+   eco: 18 delay cells on scan links, worst hold 5.4 ps
+   eco: 12 delay cells on scan links, worst hold 10.0 ps
    eco hold: 166 cells added, 320 nets touched
 
 The 166 cells of the log are the 164 hold cells of the table and two buffers
-that the hold half now puts on SE pins over 280 ps of slew (28 pins on two
-nets), which are not hold cells and are left out of the report. The 164 are 104
-``hold`` cells from the resizer (18 in ``func``, 86 in ``shift``), 41
-``scan_hold`` cells at SI pins and 19 ``scan_delay`` cells at the scan inputs.
-The trim stage then took hold from 9.9 to 10.1 ps at FF with 2,624 swaps a
-flavour slower, and sign-off gives +10.1 ps at FF in both modes, above the
-stage's 5 ps margin. The clock tree stage added fewer cells than in release 1.2
-(2,317 against 3,297), since the split gates leave most registers of a group on
-one net. The first build of release 1.3 (``e341f44``) had 4,203 hold cells,
-2,085 of them from the clock tree stage. The ``ring_clk`` chain keeps its cells
-for the 300 ps hold uncertainty of that clock.
+that the hold half puts on SE pins over 280 ps of slew (21 pins on two nets),
+which are not hold cells and are left out of the report. The 164 are 114
+``hold`` cells from the resizer, 30 ``scan_hold`` cells at SI pins and 20
+``scan_delay`` cells at the scan inputs. The resizer's own summary lines give
+22 hold buffers in ``func`` and 71 in ``shift``, 21 fewer than the ``hold``
+cells that the report finds by name, while the log's total of 166 agrees with
+the report. The trim stage then took hold from 8.2 to 9.9 ps at FF with 2,621
+swaps a flavour slower, and sign-off gives +9.9 ps at FF in both modes, above
+the stage's 5 ps margin.
 
+Both builds have 8,475 scan links. By where the two flops sit on the clock
+tree, from the same report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Relation
+     - Links, 1.4
+     - Cells, 1.4
+     - Links, 1.5
+     - Cells, 1.5
+   * - ``clk``
+     - same leaf
+     - 6,927
+     - 16
+     - 7,104
+     - 17
+   * - ``clk``
+     - same branch
+     - 133
+     - 17
+     - 134
+     - 20
+   * - ``clk``
+     - other branch
+     - 1,215
+     - 454
+     - 1,037
+     - 379
+   * - ``clk``
+     - scan input
+     - 7
+     - 23
+     - 7
+     - 24
+   * - ``ring_clk``
+     - same leaf
+     - 129
+     - 1,029
+     - 129
+     - 1,029
+   * - ``ring_clk``
+     - same branch
+     - 63
+     - 496
+     - 63
+     - 496
+   * - ``ring_clk``
+     - scan input
+     - 1
+     - 4
+     - 1
+     - 4
+
+With fewer and larger groups behind the gates, 177 more ``clk`` links join
+flops of one leaf and 178 fewer join flops of two branches, whose cells fall
+from 454 to 379. The cells on the links from the scan inputs (28 in release
+1.5) lie between an input and its first register and count as port cells. The
+``ring_clk`` chain keeps about 8 cells a link for the 300 ps hold uncertainty
+of that clock.
+
+The functional cells by the end of their shortest path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path end
+     - Release 1.4
+     - Release 1.5
+   * - SRAM input
+     - 1,043
+     - 1,040
+   * - ``ring_clk`` register
+     - 713
+     - 713
+   * - output port
+     - 306
+     - 306
+   * - ``clk`` register
+     - 281
+     - 259
+   * - untimed
+     - 4
+     - 3
+
+The SRAM model asks for 50 ps of hold on top of the clock offset at FF. On
+release 1.5, 377 of the SRAM cells sit behind an offset of 20 to 40 ps against
+138 in release 1.4, and 530 behind an offset below 0 against 583. These rest
+on the typical-only SRAM model.
+
+Every build since release 1.3 meets the goal of 6,000 hold cells, and release
+1.5 holds 4,357. The first build of release 1.3 (``e341f44``) had 4,203 hold
+cells, 2,085 of them from the clock tree stage.

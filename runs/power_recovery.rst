@@ -355,10 +355,51 @@ Sign-off of the fresh-clone build of ``929a61b`` gives 17.49 mW of standard
 cells (4.50 mW clock, 8.71 mW combinational, 4.27 mW sequential) and 46.46 mW
 in all, against 18.04 mW and 47.01 mW for release 1.4. The clock gate split
 merges groups of fewer than six registers, which leaves 537 gates and copies
-against 706, and the clock power drops by 0.50 mW. The trim stage's power
-swaps, which made none in release 1.4, made 3,872 of 3,880; on release 1.4's
-ECO database alone they took 0.07 mW off (18.04 to 17.97 mW). The goal of
-16.5 mW stays open (runs/release_1.5.rst).
+against 706. The trim stage's power swaps, which made none in release 1.4,
+made 3,872 of 3,880; on release 1.4's ECO database alone they took 0.07 mW off
+(18.04 to 17.97 mW). The breakdown by kind (``make records`` on that build,
+same script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.4 cells / mW
+     - Release 1.5 cells / mW
+   * - placement and repair buffers
+     - 771 / 0.425
+     - 771 / 0.426
+   * - other logic
+     - 27,183 / 3.777
+     - 27,187 / 3.739
+   * - arithmetic cells of the lanes' datapath units
+     - 20,068 / 3.483
+     - 20,068 / 3.484
+   * - clock buffers
+     - 605 / 4.171
+     - 516 / 3.742
+   * - clock gates
+     - 706 / 0.838
+     - 537 / 0.763
+   * - hold cells
+     - 4,452 / 0.099
+     - 4,357 / 0.102
+   * - registers and register clones
+     - 8,475 / 4.271
+     - 8,475 / 4.273
+   * - port and ``scan_en`` buffers, QN inverters
+     - 5,601 / 0.975
+     - 5,602 / 0.963
+   * - all
+     - 67,861 / 18.039
+     - 67,513 / 17.491
+
+The clock network gives 0.50 mW of the 0.55 mW. The buffers that feed the
+gates alone fall from 380 to 291 and from 2.486 mW to 2.056 mW, and the gates
+themselves draw 0.075 mW less. Other logic draws 0.038 mW less. The goal of
+16.5 mW stays open (runs/release_1.5.rst). The fabric pipe's data registers
+would still save about 0.53 mW (0.269 and 0.265 mW) if gated, which needs a
+change of the RTL.
 
 Release 1.1
 -----------

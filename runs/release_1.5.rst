@@ -155,9 +155,46 @@ Sign-off of the fresh-clone build of ``929a61b``, against release 1.4
    * - wire length / vias
      - 507,087 um / 725,453
      - 508,158 um / 723,131
+   * - clock gates and copies / hold cells
+     - 706 / 4,452
+     - 537 / 4,357
+   * - stage spread / SLVT share
+     - 152.9 ps / 9.2%
+     - 145.5 ps / 6.6%
 
-Not renewed in this release: runs/clock_tree.rst, runs/hold_repair.rst,
-runs/clone.rst, runs/stage_report.rst, runs/worst_paths.rst and the figures of
-doc/integration.rst still give the build of release 1.4; ``make records`` and
-``make clock-reports`` were rerun on the fresh clone after the script's change,
-and their tables were not taken into these files.
+Hold cells, stage spread and SLVT share come from the project's scripts
+(``make clock-reports`` and ``make own-checks``); release 1.4's from the same
+scripts on the build of ``7959533``.
+
+Records
+-------
+
+``make records`` (605 s), ``make clock-reports`` (394 s) and ``make handoff``
+(85 s) were taken on the same fresh-clone build at commit ``c11902c``, with
+four threads each, after the change of ``scripts/power_breakdown.py``. No
+stage ran again, since every stage's input hashes were unchanged. The records
+read the sign-off run that renewed ``runs/signoff.csv``, and the hand-off
+figures read the sign-off run that ends SIGNOFF OPEN. Both runs give the same
+figures.
+
+.. code-block:: text
+
+   CLONE FINAL PASS: 123 clones of 108 registers timed on build/itm/final/itm.odb; 18 synchronizer stages, one flop each
+   STAGES PASS: spread 145.5 ps
+   SLACK COMPARE PASS: 40 paths within 1.0 ps
+   WORST PATHS PASS: 10 worst setup paths of func at SS
+   POWER BREAKDOWN PASS: 67,513 cells, 17.4910 mW as sign-off reports (clock 4.5044, combinational 8.7132, sequential 4.2734)
+   CLOCK TREE PASS: 8282 registers, 537 clock gates, 6 SRAMs at SS; latency 267.9 to 323.1 ps, mean 289.1, skew 55.2 ps
+   CLOCK TREE PASS: 8282 registers, 537 clock gates, 6 SRAMs at FF; latency 158.3 to 191.6 ps, mean 172.2, skew 33.3 ps
+   HOLD BUFFERS PASS: 4357 hold cells, 95 port, 1941 scan, 2321 functional; 8475 scan links
+   CELL KINDS PASS: 67513 cells in 8 kinds, as the flow reports
+   VIEWS PASS
+
+The placement DEF and the clone stage's listing and report of this build are
+byte for byte those of the fresh-clone build of ``83c4117`` (release 1.4), so
+the clone stage's figures are unchanged. The tables went into
+runs/clone.rst, runs/stage_report.rst, runs/worst_paths.rst,
+runs/timer_agreement.rst, runs/clock_tree.rst, runs/hold_repair.rst,
+runs/power_recovery.rst and the integration notes. The routed layout picture
+(runs/itm_route.png) shows the 67,513 placed cells of the ECO stage's DEF,
+whose placement the trim stage keeps.

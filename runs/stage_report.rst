@@ -1,4 +1,4 @@
-Stage balance of the release 1.4 build
+Stage balance of the release 1.5 build
 ======================================
 
 The fixed-latency path of the block has ten arithmetic stages, ``stage01``
@@ -6,9 +6,9 @@ to ``stage10``, whose registers carry the stage number in their names. Each
 stage is sized so that none carries more than 250 ps more setup slack than the
 tightest one (Tarantella-ITM specification, Pipeline). The table gives the
 worst setup slack at the D pins of each stage's registers on the final layout
-of the build of commit ``7959533`` (release 1.4), at SS in ``func`` on
-extracted parasitics. That build's ECO stage moves a register off a clock
-trunk net.
+of the fresh-clone build of commit ``929a61b`` (release 1.5), at SS in
+``func`` on extracted parasitics. Its placement and clone stage are those of
+release 1.4, and its clock tree, ECO, trim and final layout are new.
 
 Stage table
 -----------
@@ -19,10 +19,12 @@ the table to ``reports/stage_report.txt``. The own checks run the same script
 on the same layout and wrote the same table to ``final/stage_report.txt``.
 The sign-off column is the least setup slack over the same D pins in the
 slack list of sign-off's ``func`` SS session (``timing/func/SS/sta.tsv``) of
-the sign-off run of that build. It was taken with a one-off command that
+the sign-off run of that build (``signoff run signoff/itm.toml`` with the
+renewed pending list and record). It was taken with a one-off command that
 picks the D pins by the stage number in the register name, as the script
 does. It finds the same endpoint count and the same worst pin as the script
-in every stage. The last column repeats the worst slack of release 1.3.
+in every stage. The last two columns repeat the worst slack of release 1.4
+(build of ``7959533``) and release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -33,104 +35,123 @@ in every stage. The last column repeats the worst slack of release 1.3.
      - Worst (ps)
      - Sign-off (ps)
      - Over tightest (ps)
+     - Release 1.4 (ps)
      - Release 1.3 (ps)
    * - ``stage01``
      - window filter
      - 174
+     - 39.6
+     - 39.6
+     - 8.6
      - 33.6
-     - 33.6
-     - 2.5
      - 36.4
    * - ``stage02``
      - window filter
      - 10
      - 33.5
      - 33.5
-     - 2.4
+     - 2.5
+     - 33.5
      - 39.8
    * - ``stage03``
      - expander
      - 114
+     - 36.7
+     - 36.7
+     - 5.7
      - 55.0
-     - 55.0
-     - 23.9
      - 36.7
    * - ``stage04``
      - expander
      - 32
+     - 52.4
+     - 52.4
+     - 21.4
      - 54.2
-     - 54.2
-     - 23.1
      - 42.8
    * - ``stage05``
      - chroma scale
      - 252
+     - 31.6
+     - 31.6
+     - 0.6
      - 31.3
-     - 31.3
-     - 0.2
      - 32.5
    * - ``stage06``
      - chroma scale
      - 48
+     - 176.6
+     - 176.6
+     - 145.5
      - 184.0
-     - 184.0
-     - 152.9
      - 215.1
    * - ``stage07``
      - gain
      - 124
+     - 31.1
+     - 31.1
+     - 0.1
      - 31.4
-     - 31.4
-     - 0.3
      - 32.0
    * - ``stage08``
      - gain
      - 31
+     - 36.1
+     - 36.1
+     - 5.1
      - 42.0
-     - 42.0
-     - 10.9
      - 58.8
    * - ``stage09``
      - colour matrix
      - 426
-     - 31.1
-     - 31.1
+     - 31.0
+     - 31.0
      - 0.0
+     - 31.1
      - 31.1
    * - ``stage10``
      - colour matrix
      - 72
+     - 33.5
+     - 33.5
+     - 2.5
      - 31.7
-     - 31.7
-     - 0.6
      - 60.4
 
-The tightest stage is ``stage09``, the colour matrix rows, at 31.1 ps. The
-loosest is ``stage06``, the chroma rounding and saturation, 152.9 ps above
-it, so the spread is within the 250 ps rule by 97.1 ps:
+The tightest stage is ``stage09``, the colour matrix rows, at 31.0 ps. The
+loosest is ``stage06``, the chroma rounding and saturation, 145.5 ps above
+it, within the 250 ps rule:
 
 .. code-block:: text
 
-   tightest stage09 at 31.1 ps, spread 152.9 ps against 250 ps
-   STAGES PASS: spread 152.9 ps
+   tightest stage09 at 31.0 ps, spread 145.5 ps against 250 ps
+   STAGES PASS: spread 145.5 ps
 
-In release 1.3 the tightest stage was also ``stage09`` at 31.1 ps, and the
-spread was 184.0 ps. The spread narrowed because ``stage06`` came down from
-215.1 ps to 184.0 ps. The other large moves against release 1.3 are in
-``stage10`` (60.4 ps to 31.7 ps), ``stage03`` (36.7 ps to 55.0 ps),
-``stage08`` (58.8 ps to 42.0 ps) and ``stage04`` (42.8 ps to 54.2 ps).
-``stage05``, ``stage07`` and ``stage10`` now lie within 0.6 ps of the
-tightest stage. The report's header line gives 31.1 ps for the whole block,
-and the worst pin of ``stage09``
-(``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][101]_reg/D``) is the
-endpoint of sign-off's worst setup path at SS (31.10 ps). ``stage08`` counts
-four endpoints more than in release 1.3, because the gained luma has 7 clones
-instead of 3 (Register clones, Clones of the release 1.4 build). Its worst pin
-is a clone's, ``g_lane[1].u_lane.u_gain.stage08_gain_luma[0]_reg_clone1/D``.
-No own negative run was made on this build. On the build of ``b7e0ffe`` the
-bad-input case of those runs failed, with four delay cells ahead of
+In release 1.4 the tightest stage was also ``stage09``, at 31.1 ps, and the
+spread was 152.9 ps (184.0 ps in release 1.3). The spread narrowed again
+because ``stage06`` came down from 184.0 ps to 176.6 ps. The other large
+moves against release 1.4 are in ``stage03`` (55.0 ps to 36.7 ps),
+``stage01`` (33.6 ps to 39.6 ps) and ``stage08`` (42.0 ps to 36.1 ps).
+``stage05`` and ``stage07`` lie within 0.6 ps of the tightest stage. The
+report's header line gives 31.0 ps for the whole block, and the worst pin of
+``stage09`` (``g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][108]_reg/D``)
+is the endpoint of sign-off's worst setup path at SS (31.02 ps). The worst
+pins of ``stage07`` and ``stage05`` end sign-off's second and eighth worst
+paths (31.10 ps and 31.58 ps). ``stage08`` counts the same 31 endpoints as in
+release 1.4, the 7 clones of the gained luma among them (Register clones,
+Clone stage), and its worst pin is now that of an original register,
+``g_lane[0].u_lane.u_gain.stage08_gain_luma[11]_reg/D``, where release 1.4
+had a clone's.
+
+The own negative runs of the release 1.5 build (``make own-negative``, the
+last step of ``make signoff``) failed the bad-input case as on the build of
+``b7e0ffe``, with four delay cells ahead of
 ``g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[9]_reg/D`` (-0.9 ps to
--428.4 ps on the placement estimate) and a spread of 660.5 ps.
+-428.4 ps on the placement estimate) and a spread of 660.5 ps:
+
+.. code-block:: text
+
+   STAGES FAIL: stage06 carries 660.5 ps more slack than stage05
 
 Session
 -------
@@ -291,7 +312,7 @@ Not checked
 -----------
 
 Hold, the FF corner and the ``shift`` mode were not taken stage by stage on
-the build of commit ``7959533``. The sign-off column was taken again from
+the build of commit ``929a61b``. The sign-off column was taken again from
 sign-off's slack list with a one-off command, and no script of the project
 makes it.
 

@@ -74,12 +74,12 @@ hold in both modes), the worst at +9.4 ps.
 ``make records`` times the final layout with ``scripts/flow_paths.tcl`` in
 one session a mode and corner, as the flow's steps now do, and
 ``scripts/slack_compare.py`` pairs its paths with sign-off's by endpoint and
-startpoint (``reports/slack_compare.txt``). On the build of commit
-``7959533`` (release 1.4) it reports ``SLACK COMPARE PASS: 40 paths within
-1.0 ps``. The flow's reports give slack to 0.01 ps, and the largest difference
-prints as 0.01 ps in the two hold lists and 0.00 ps in the two setup lists. On
-the build of commit ``d910141`` (release 1.3) every difference printed as
-0.00 ps:
+startpoint (``reports/slack_compare.txt``). On the fresh-clone build of
+commit ``929a61b`` (release 1.5) it reports ``SLACK COMPARE PASS: 40 paths
+within 1.0 ps``. The flow's reports give slack to 0.01 ps, and the largest
+difference prints as 0.01 ps in the two hold lists and 0.00 ps in the two
+setup lists, as on the build of ``7959533`` (release 1.4). On the build of
+commit ``d910141`` (release 1.3) every difference printed as 0.00 ps.
 
 .. list-table::
    :header-rows: 1
@@ -89,31 +89,34 @@ the build of commit ``d910141`` (release 1.3) every difference printed as
      - Ten worst, sign-off (ps)
      - Largest difference (ps)
    * - ``func`` setup SS
-     - 31.10 to 31.32
-     - 31.10 to 31.32
+     - 31.02 to 31.72
+     - 31.02 to 31.72
      - 0.00
    * - ``func`` hold FF
-     - 10.16 to 12.76
-     - 10.16 to 12.76
+     - 9.92 to 12.19
+     - 9.92 to 12.19
      - 0.01
    * - ``shift`` setup SS
-     - 59.22 to 594.99
-     - 59.22 to 594.99
+     - 98.90 to 577.60
+     - 98.90 to 577.60
      - 0.00
    * - ``shift`` hold FF
-     - 10.16 to 12.76
-     - 10.16 to 12.76
+     - 9.92 to 12.19
+     - 9.92 to 12.19
      - 0.01
 
 .. code-block:: text
 
    mode   check  corner  flow (ps)   sign-off     diff  endpoint
-   func   setup  SS          31.10      31.10    -0.00  g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][101]_reg/D
-   func   hold   FF          10.16      10.16     0.00  u_table_bank.matrix[50]_reg_clone1/SI
-   func   hold   FF          12.31      12.30     0.01  u_table_bank.matrix[130]_reg/SI
-   shift  setup  SS          59.22      59.22    -0.00  u_ring_node.capture_addr[1]_reg/SI
-   shift  hold   FF          10.16      10.16     0.00  u_table_bank.matrix[50]_reg_clone1/SI
-   shift  hold   FF          12.31      12.30     0.01  u_table_bank.matrix[130]_reg/SI
+   func   setup  SS          31.02      31.02    -0.00  g_lane[1].u_lane.u_matrix.stage09_matrix_rows[0][108]_reg/D
+   func   hold   FF           9.92       9.92     0.00  u_table_bank.matrix[1]_reg_clone1/SI
+   func   hold   FF          11.98      11.97     0.01  g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[83]_reg/SI
+   func   hold   FF          12.07      12.06     0.01  g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[27]_reg/SI
+   shift  setup  SS          98.90      98.90     0.00  u_ring_node.capture_addr[1]_reg/SI
+   shift  hold   FF           9.92       9.92     0.00  u_table_bank.matrix[1]_reg_clone1/SI
+   shift  hold   FF          11.98      11.97     0.01  g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[83]_reg/SI
+   shift  hold   FF          12.07      12.06     0.01  g_lane[0].u_lane.u_chroma.stage05_chroma_cr_rows[27]_reg/SI
+   SLACK COMPARE PASS: 40 paths within 1.0 ps
 
 On the ``309ec32`` layout the same comparison had matched ``func`` within
 0.01 ps in single-corner sessions with the SPEF read first, and had missed
@@ -128,34 +131,40 @@ On the ``309ec32`` layout the same comparison had matched ``func`` within
      - ``c5ff4b2`` (release 1.1)
      - ``d910141`` (release 1.3)
      - ``7959533`` (release 1.4)
+     - ``929a61b`` (release 1.5)
    * - setup, ``func`` SS / TT / FF
      - +30.0 / +110.6 / +144.3 ps
      - +30.0 / +116.1 / +150.2 ps
      - +30.0 / +117.1 / +160.1 ps
      - +31.1 / +153.2 / +210.0 ps
      - +31.1 / +147.1 / +199.5 ps
+     - +31.0 / +150.1 / +201.7 ps
    * - hold, ``func`` SS / TT / FF
      - +25.6 / +16.4 / +8.3 ps
      - +25.4 / +15.8 / +9.4 ps
      - +24.2 / +18.0 / +14.9 ps
      - +26.0 / +17.4 / +10.1 ps
      - +24.5 / +15.8 / +10.2 ps
+     - +23.8 / +16.5 / +9.9 ps
    * - setup and hold, ``shift``, worst corner
      - +36.7 / +8.3 ps
      - +70.1 / +9.4 ps
      - +80.6 / +14.9 ps
      - +73.6 / +10.1 ps
      - +59.2 / +10.2 ps
+     - +98.9 / +9.9 ps
    * - worst hold path at FF
      - ``fab_in_data[29]`` into its input register
      - a scan link, ``stage08_gain_luma[9]`` to ``[4]``
      - a scan link, ``center_cr[19]`` to ``center_cb[11]``
      - a scan link, ``delay_chroma[13]`` of lane 0 to ``matrix[17]``
      - a scan link, ``matrix[52]`` to the clone of ``matrix[50]``
+     - a scan link, ``matrix[49]`` to the clone of ``matrix[1]``
 
-On the build of commit ``7959533`` the tightest port path at FF in sign-off
-is ``fab_in_data[227]`` into its input register, at +14.9 ps (on the build of
-``d910141``, ``fab_in_data[11]`` at +14.1 ps).
+On the build of commit ``929a61b`` the tightest port path at FF in sign-off
+is ``fab_in_data[227]`` into its input register, at +13.9 ps in both modes
+(on the build of ``7959533`` the same port at +14.9 ps, on the build of
+``d910141`` ``fab_in_data[11]`` at +14.1 ps).
 
 The ``make records`` step runs after every whole sign-off in ``make
 signoff`` and fails when a pair differs by more than 1 ps.
