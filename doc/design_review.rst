@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements alone, and its clock
-tree, scan and timing closure again when release 1.3 split the clock gates. Each reviewer
-worked concrete cases through it and reported only faults shown by a failing
-case. The table keeps each finding, the fix now in the specification and the
+The findings come from two design reviews of the plan against the
+requirements alone, and a third of its clock tree, scan and timing closure
+once release 1.3 split the clock gates. Each review worked concrete cases
+through the plan and lists only faults that a failing case shows. The table keeps each finding, the fix now in the specification and the
 test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
@@ -148,13 +148,14 @@ test or run that covers it. Bench runs are named by their plusargs.
      - The balance sizes its first delay cells at 18 ps, but a ``BUFx2`` that
        drives a gate copy's CLK pin measures 34 ps (47 ps into ``ICGx8DC``),
        no cell fits a gap under about 22 ps, and a late branch is never
-       corrected. On release 1.3, 331 of 648 branches end outside the 6 ps
+       corrected. On the first build of release 1.3 (``e341f44``), 331 of
+       648 branches end outside the 6 ps
        tolerance (up to +30.0 ps and down to -19.4 ps), and the 205 delay
        cells draw 0.49 mW.
      - medium
-     - Not fixed in release 1.3, whose skew is 51.9 ps against 60 ps. The next
-       build sizes each delay cell from its measured load and moves a late
-       copy's clock input to an earlier tap of the gate tree.
+     - Not fixed. The skew goal of 60 ps is met without it: on release 1.5,
+       290 of 537 branches and 4 of the 6 SRAM clock pins end more than 6 ps
+       off their target, and sign-off's skew is 49.8 ps.
      - sign-off ``clocks`` and the clock-skew goal, ``scripts/clock_tree_report.tcl``
    * - 18
      - The 30 um span splits small gates into copies of one to five
@@ -163,16 +164,17 @@ test or run that covers it. Bench runs are named by their plusargs.
        ``ICGx8DC``) every cycle, so these copies cost about 0.30 mW with
        0.24 mW more in their delay cells.
      - medium
-     - Fixed in release 1.5: a group of fewer than six registers joins its
+     - Reduced in release 1.5: a group of fewer than six registers joins its
        nearest sibling where the two hold at most 20 registers within 45 um;
        a copy over the slew limit takes ``ICGx8DC``. 537 gates and copies
-       against 706, and 4.50 mW of clock power against 5.01 mW.
+       against 706, 48 copies of fewer than six registers left against 250,
+       and 4.50 mW of clock power against 5.01 mW.
      - sign-off ``power`` and the standard cells' power goal,
        ``scripts/power_breakdown.py``
    * - 19
-     - The ECO stage's setup half ends at +10.3 ps on its estimates and reads
-       -1.4 ps once the hold half is routed and extracted, so the trim stage
-       alone closes setup to the kept 30 ps.
+     - The ECO stage's setup half ends at +10.5 ps on its estimates and reads
+       -4.6 ps once the hold half is routed and extracted (release 1.5), so
+       the trim stage alone closes setup to the kept 30 ps.
      - low
      - The specification now says so (Timing closure). Sign-off reads +31.0 ps
        at SS on release 1.5.
@@ -182,8 +184,8 @@ test or run that covers it. Bench runs are named by their plusargs.
        gates, the SRAM clock pins 7 ps late at FF, and a 20 ps offset of the
        flow's mean arrival in ``shift``.
      - low
-     - Restated from the release 1.3 build: 648 gates, the SRAM pins 29 ps
-       early to 15 ps late at FF, and over 100 ps of hold left at the scan
-       inputs.
+     - Restated from the release 1.5 build: 537 gates and copies, the SRAM
+       pins 32 ps early to 27 ps late at FF, and about 97 ps of hold left at
+       the scan inputs.
      - ``scripts/clock_tree_report.tcl``, sign-off ``slack`` in ``shift``
 

@@ -346,10 +346,10 @@ Constraints for the top
 -----------------------
 
 ``constraints/itm_func.sdc`` and ``constraints/itm_shift.sdc`` place the port
-budgets at the mean clock arrival through the sign-off tool's helper, which
+budgets at the mean clock arrival through the sign-off tool's ``at_mean_arrival`` procedure, which
 picks the register clock pin nearest the mean at the corners loaded in the
 session. The handed-off SDC names that pin instead, so it reads in plain
-OpenSTA without the helper. Each corner's session picks a register of its own,
+OpenSTA without that procedure. Each corner's session picks a register of its own,
 so there is one file for each mode and corner, and each goes with the model and
 the sign-off session of that corner. The comment at the top of each file names
 the source SDC and its digest, the layout and the corner that chose the pin.

@@ -337,7 +337,7 @@ cells, which gave the die of 215.46 x 143.64 um (30,949 um2, against a limit of
 
 The block places about 67,000 cells at ``LANES = 2``. The first plan gave
 about 50,000, which counted the mapped logic and flops but not what scan,
-the clock tree and hold repair add. Synthesis maps about 60,000 cells (59,776
+the clock tree and hold repair add. Synthesis maps about 60,000 cells (60,409
 on the frozen RTL). Each flop that gains a scan multiplexer becomes ``SDFHx1``,
 whose only output is ``QN``, so an inverter restores the polarity where a
 load needs it. The clock tree with its 537 gates and gate copies, and the
@@ -519,7 +519,8 @@ data delay at FF. In ``shift`` the clock gates' SE pin is held at 1, and the
 flow's timer then passes no edge through them and leaves the gated registers
 out of its mean clock arrival. The fixed delay covers that difference, which
 was about 20 ps with the trees below the gates and is under 5 ps with the split
-gates, so it now leaves over 100 ps of hold at the scan inputs.
+gates, so it leaves about 97 ps of hold at the scan inputs at FF (96.5 ps at
+``scan_in[6]`` on release 1.5).
 
 Timing closure
 --------------
@@ -610,9 +611,9 @@ runs in sessions that save nothing, because it reorders every wire of the
 database it runs on and drops the router's patches, and a database saved after
 it fails routing, DRC and LVS. The hold margins above cover the change from
 placement estimates to routed wires on the touched nets. The setup margin does
-not: on the build of release 1.3 the setup half ended at +10.0 ps on its
-estimates and read +3.0 ps once the hold half was routed and extracted, and the
-``trim`` stage closed the rest to +31 ps.
+not: on the build of release 1.5 the setup half ended at +10.5 ps on its
+estimates and read -4.6 ps once the hold half was routed and extracted, and the
+``trim`` stage closed the rest to +31.0 ps.
 
 The ``trim`` stage then works on the final routing without touching it. A
 cell's LVT, RVT and SLVT flavours share their footprint and pin shapes, so a

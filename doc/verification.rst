@@ -206,7 +206,7 @@ of ``u_reset_sync`` under another name.
      - 841 ports, 856 arcs a mode ordered FF < TT < SS
    * - handed-off SDC
      - the typical ``func`` SDC without the late input delay on ``pix_in_*``
-     - six files read without the sign-off helper
+     - six files read in plain ``sta`` without the sign-off tool's procedures
    * - hand-off figures
      - a sign-off report of another layout
      - figure tables of the hand-off folder

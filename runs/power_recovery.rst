@@ -268,7 +268,7 @@ them. The clock power therefore rose by 0.61 mW. The hold cells, fewer with the
 ``ICGx8DC`` resizing, which failed on DRC (runs/release_1.3.rst), drew
 17.48 mW, 4.67 mW of it in the clock.
 
-What limits the figure now is the clock network, 4.80 mW, of which the gate
+In release 1.3 the figure was limited by the clock network, 4.80 mW, of which the gate
 tree is the largest part, and the data switching of the lanes' matrix units
 (2.61 and 2.60 mW). Two parts of the clock network have a cause in the flow
 and no change of the RTL. On the first build of release 1.3 the 205 delay

@@ -1,8 +1,9 @@
 Release 1.5
 ===========
 
-Release 1.5 recovers the power that the layout of release 1.4 drew over its
-goal. The RTL is unchanged (frozen at ``888c5c0``); two flow steps change.
+Release 1.5 brings the power on the workload back under its goal of
+46.91 mW, which release 1.4 exceeded, and lowers the standard cells' power,
+whose goal of 16.5 mW stays missed. The RTL is unchanged (frozen at ``888c5c0``); two flow steps change.
 
 Changes
 -------

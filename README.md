@@ -31,8 +31,8 @@ power alone (17.49 mW against 16.5 mW). `signoff run signoff/itm.toml
 layer target is missed as well, because the power grid has straps on M5, M6
 and M7. Both stand in `signoff/pending` with their figures and causes. The own
 checks pass, and each of the 21 fails on its broken copy of the build (`make
-own-negative`). CI (`.ci/run`) passed on `929a61b` and on `c11902c`. The RTL
-is frozen at `888c5c0`.
+own-negative`). CI (`.ci/run`) passed on `929a61b` (2,347 s) and on `c11902c`
+(2,731 s). The RTL is frozen at `888c5c0`.
 
 Release 1.5 changes two flow steps against release 1.4 (runs/release_1.5.rst):
 
@@ -97,7 +97,7 @@ Every target of the specification, measured on release 1.5:
 | Port-register skew | 50 ps (5% of the period) | 16.4 ps in `func` at SS (19.3 ps in `shift` at SS) | signoff clocks |
 | Clock-pin slew at TT | 60 ps | 40.4 ps | signoff clocks |
 | Slew and capacitance | Liberty and SDC | pass, worst 0.289 ns against 0.32 ns | signoff electrical |
-| Outline | 3:2, 54% at the start, die <= 31,000 um2 | 215.46 x 143.64 um, 30,949 um2, 54.0% at the start, 59.9% after routing | signoff goals, placement |
+| Outline | 3:2, 54% at the start, die <= 31,000 um2 | 215.46 x 143.64 um, 30,949 um2, 54.4% at the floorplan, 59.9% after routing | signoff goals, placement |
 | Layers | signals M1 to M7, power M8 and M9 | **missed**: signals on M2 to M7 (1,121 um on M7), but power also on core-wide straps on M5, M6 and M7, which block 6.3%, 14.1% and 11.7% of those layers' tracks | signoff routing, grid, runs/power_grid_layers.rst |
 | Static IR drop, 2 mW per SRAM | <= 3% per rail | 2.67% on VDD (18.7 mV) and 2.62% on VSS (18.4 mV), both at the clock feeder of pixel SRAM 0; estimate on the typical-only SRAM model | signoff ir |
 | SLVT share | <= 35% of cells | 6.6% | `scripts/slvt_share.py` |
