@@ -493,6 +493,16 @@ corners loaded, except in the sign-off row. Areas are standard cells without the
      - 67,513
      - 9,285
      - ``release_1.5.rst``
+   * - One ``make signoff`` in a fresh clone of ``c11902c`` (layout of ``929a61b``)
+     - final, sign-off
+     - +31.0
+     - 0
+     - +9.9 (func and shift, FF)
+     - 0
+     - 0 (DRC and LVS pass)
+     - 67,513
+     - 9,285
+     - ``release_1.5.rst``
 
 The row of ``591f678`` is the first placement with ``scan_en`` buffered and the
 shadow bank change (stage spread 239.3 ps, SLVT share 1.2%). The ``def5bff``

@@ -199,3 +199,26 @@ runs/timer_agreement.rst, runs/clock_tree.rst, runs/hold_repair.rst,
 runs/power_recovery.rst and the integration notes. The routed layout picture
 (runs/itm_route.png) shows the 67,513 placed cells of the ECO stage's DEF,
 whose placement the trim stage keeps.
+
+Rebuild from the records commit
+-------------------------------
+
+One ``make signoff NUM_THREADS=8 CI_CORES=8`` in a fresh clone of ``c11902c``
+(the flow of ``929a61b`` with the mended power breakdown) built every stage
+from an empty ``build/`` and exited 0 in 14,257 s. The synthesized netlist,
+the clone stage's listing and every DEF from the clone stage on equal those
+of the build of ``929a61b``. The placement stage's DEF differs in the
+orientation of one ring chain hold cell (``scan_hold20957``, FS against S),
+which the clone stage's DEF no longer shows. The final netlist and DEF are
+equal, the GDS differs only in its 190 date records and the SPEF only in its
+date line. Of the 99 figures of sign-off, only the RTL simulation time moved.
+
+.. code-block:: text
+
+   SIGNOFF OPEN itm (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   POWER BREAKDOWN PASS: 67,513 cells, 17.4910 mW as sign-off reports (clock 4.5044, combinational 8.7132, sequential 4.2734)
+   negative: 21 of 21 checks failed as expected
+
+``record`` passes against ``runs/signoff.csv``. The own checks, ``make
+records`` and ``make handoff`` passed, and their clone, stage and power tables
+equal those of the build of ``929a61b``.

@@ -31,8 +31,10 @@ power alone (17.49 mW against 16.5 mW). `signoff run signoff/itm.toml
 layer target is missed as well, because the power grid has straps on M5, M6
 and M7. Both stand in `signoff/pending` with their figures and causes. The own
 checks pass, and each of the 21 fails on its broken copy of the build (`make
-own-negative`). CI (`.ci/run`) passed on `929a61b` (2,347 s) and on `c11902c`
-(2,731 s). The RTL is frozen at `888c5c0`.
+own-negative`). One `make signoff` in a fresh clone of `c11902c` exited 0 in
+14,257 s with the same final netlist, DEF and sign-off figures. CI (`.ci/run`)
+passed on `929a61b` (2,347 s) and on `c11902c` (2,731 s). The RTL is frozen at
+`888c5c0`.
 
 Release 1.5 changes two flow steps against release 1.4 (runs/release_1.5.rst):
 
